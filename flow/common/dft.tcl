@@ -83,7 +83,7 @@ proc order_chain {flops start} {
 # Chains are stitched by location after global placement, split into bands of equal size from west to east.
 # SDFH has only QN, so each link inverts, which the shift patterns absorb.
 proc stitch_scan_chains {} {
-  global scan_chains
+  global scan_chains scan_output_buffer
   set block [ord::get_db_block]
   set flops {}
   foreach flop [scan_flops] { lappend flops [list $flop {*}[center $flop]] }
@@ -110,10 +110,21 @@ proc stitch_scan_chains {} {
       set previous [$output_pin getNet]
     }
 
-    # The RTL ties the scan output low until now.
+    # The RTL ties the scan output low until now. The chain ends on a buffer of its own beside
+    # the port, since the last flop's output also drives logic and stitching comes after buffer_ports.
     set tie_net [$output_term getNet]
     $output_term disconnect
-    $output_term connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_output_buffer] scan_output_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block scan_output_$chain]
+    [$buffer findITerm Y] connect $port_net
+    $output_term connect $port_net
+    lassign [center $output_term] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     remove_unloaded_tie $tie_net
     puts "Scan chain $chain: [llength $order] flops from $input to $output"
     incr chain

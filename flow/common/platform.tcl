@@ -58,6 +58,7 @@ set tap_distance 25
 set tie_high [list TIEHIx1_ASAP7_75t_$primary_tag H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_tag L]
 set synth_buffer [list BUFx2_ASAP7_75t_$primary_tag A Y]
+set scan_output_buffer BUFx2_ASAP7_75t_$primary_tag
 set fill_cells {}
 foreach vt $vt_flavors {
   set tag [dict get $vt_tags $vt]
