@@ -33,9 +33,11 @@ scan: $(BUILD)/2_scan.odb
 global_place: $(BUILD)/3_global.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+ifeq ($(wildcard flow/$(BLOCK)/stages.mk),)
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.gds
+endif
 views: $(BUILD)/views/$(BLOCK).lef
 
 # Views come from the latest stage that has a database.
@@ -73,6 +75,8 @@ $(eval $(call stage,place,$(BUILD)/3_global.odb $(SESSION) $(SDC_FILES) flow/com
 $(eval $(call stage,cts,$(BUILD)/3_place.odb $(SESSION) $(SDC_FILES) flow/common/clock.tcl flow/$(BLOCK)/clock.tcl,\
   $(BUILD)/4_cts.odb,$(OPENROAD) flow/$(BLOCK)/clock.tcl))
 
+# A level with stages of its own after the clock tree defines them in its stages.mk.
+ifeq ($(wildcard flow/$(BLOCK)/stages.mk),)
 $(eval $(call stage,route,$(BUILD)/4_cts.odb $(SESSION) $(SDC_FILES) flow/common/route.tcl,\
   $(BUILD)/5_route.odb,$(OPENROAD) flow/common/route.tcl))
 
@@ -87,6 +91,7 @@ STREAM = klayout -zz -rd design=$(call setup_value,set design) -rd def_file=$(BU
 $(eval $(call stage,final,$(BUILD)/5_eco.odb $(SESSION) $(SDC_FILES) flow/common/extract.tcl flow/common/final.tcl flow/common/stream.py,\
   $(BUILD)/6_final.gds,{ $(OPENROAD) flow/common/final.tcl && $(STREAM); }))
 $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/6_final.gds ;
+endif
 
 $(eval $(call stage,views,$(BUILD)/$(VIEW_STAGE) $(SESSION) $(SDC_FILES) flow/common/extract.tcl flow/common/views.tcl,\
   $(BUILD)/views/$(BLOCK).lef,{ VIEW_CORNER=SS $(OPENROAD) flow/common/views.tcl && VIEW_CORNER=TT $(OPENROAD) flow/common/views.tcl && VIEW_CORNER=FF $(OPENROAD) flow/common/views.tcl; }))
