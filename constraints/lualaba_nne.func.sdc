@@ -68,8 +68,9 @@ set_output_delay {*}$core -min 0 $scan_outputs
 
 # Asynchronous resets
 set resets [get_ports {rst_n cfg_rst_n}]
-set_input_delay {*}$core -max 0 $resets
-set_input_delay {*}$core -min 0 $resets
+# The resets count from the clock port, not from the registers' mean arrival, since the bound
+# below leaves clock latency out and the tree puts our registers some 700 ps behind the port.
+set_input_delay -clock clk 0 $resets
 # rst_n and cfg_rst_n are asynchronous and reach only the clear pins of their synchronizers.
 # The bound keeps both synchronizer flops within one assertion cycle of the pin.
 set_max_delay -ignore_clock_latency 500 -from $resets

@@ -1,5 +1,6 @@
 # Top clock tree, then setup and hold repair with the tree in place
 source flow/common/session.tcl
+source flow/common/clock.tcl
 open_stage 3_place.odb [list $corner_slow $corner_fast]
 read_constraints
 set_parasitic_models
@@ -75,8 +76,6 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Tiles and SRAMs: each clock pin gets a buffer of its own beside it, fed from the tree's net whose
-# arrival lets the macro's registers, after the insertion delay of its view, meet the mean of ours.
 # A view of a placed tile has an ideal clock inside, with no early figure and a late one that
 # is only the unbuffered clock net's, so it counts as no insertion delay.
 proc view_insertion {lib} {
@@ -102,17 +101,13 @@ proc clock_arrival {pin} {
   return [sta::time_sta_ui [dict get $times clk $corner_slow]]
 }
 
-proc tree_nets {} {
-  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
-  foreach inst [free_clock_buffers] { lappend nets [[$inst findITerm Y] getNet] }
-  return $nets
+proc pin_arrival {iterm} {
+  return [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
 
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    }
+    if {[$iterm isInputSignal]} { return [pin_arrival $iterm] }
   }
   error "[$net getName] has no load"
 }
@@ -122,29 +117,193 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# The sizes of a buffer on the way and of its wire's delay per micron are first guesses, which the
-# trim after placement corrects.
-set macro_buffer BUFx8_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
-set buffer_delay 25.0
-set wire_delay_per_um 0.6
-set insertion [view_insertion [dict get $tile_libs $corner_slow]]
-set mean [mean_clock_arrival clk $corner_slow]
-set target [expr {$mean - $insertion}]
-puts [format "Tile insertion delay %.1f ps, our mean %.1f ps, tile clock pins wanted at %.1f ps" $insertion $mean $target]
-
-set candidates {}
-foreach net [tree_nets] { lappend candidates [list $net [net_arrival $net]] }
-proc wanted_arrival {inst} {
-  global target mean
-  return [expr {[[$inst getMaster] getName] eq "nne_tile" ? $target : $mean}]
+proc clock_buffer {master name input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $inst
 }
 
-set macro_drivers {}
+proc legalize {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set tile_pins {}
+set sram_pins {}
 foreach pin $macro_clocks {
-  set macro [$pin getInst]
-  set name [$macro getName]
-  set wanted [wanted_arrival $macro]
+  if {[[[$pin getInst] getMaster] getName] eq "nne_tile"} {
+    lappend tile_pins [list $pin [lindex [center $pin] 0]]
+  } else {
+    lappend sram_pins $pin
+  }
+}
+set tile_pins [lmap entry [lsort -integer -index 1 $tile_pins] { lindex $entry 0 }]
+
+# Our registers' tree moves behind a chain of buffers at the clock port, which later lets its
+# arrival wait for the tiles' own trees.
+set port_net [[$block findBTerm clk] getNet]
+lassign [center [$block findBTerm clk]] port_x port_y
+
+# Chains of delay buffers between a clock net's driver and its loads, lengthened at the head
+proc start_chain {name net x y} {
+  set tail [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $tail setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $tail
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    $bterm disconnect
+    $bterm connect $tail
+  }
+  return [dict create name $name source $net tail $tail buffers {} x $x y $y]
+}
+
+proc lengthen_chain {chain_name} {
+  upvar #0 $chain_name chain
+  global delay_buffer
+  set buffers [dict get $chain buffers]
+  set index [llength $buffers]
+  set buffer [clock_buffer $delay_buffer [dict get $chain name]_$index [dict get $chain source]]
+  set output [[$buffer findITerm Y] getNet]
+  if {$index == 0} {
+    foreach iterm [[dict get $chain tail] getITerms] { $iterm disconnect; $iterm connect $output }
+    foreach bterm [[dict get $chain tail] getBTerms] { $bterm disconnect; $bterm connect $output }
+    odb::dbNet_destroy [dict get $chain tail]
+    dict set chain tail $output
+  } else {
+    set head [lindex $buffers end]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $output
+  }
+  place_near $buffer [dict get $chain x] [dict get $chain y]
+  dict lappend chain buffers $buffer
+}
+
+# Lengthens a chain until the arrival that the script measures reaches the target
+proc stretch_chain {chain_name measure target} {
+  upvar #0 $chain_name chain
+  set arrival [uplevel #0 $measure]
+  set stage_delay 20.0
+  for {set round 0} {$round < 16 && $arrival < $target - $stage_delay / 2} {incr round} {
+    set count [expr {max(1, int(($target - $arrival) / $stage_delay / 2))}]
+    for {set index 0} {$index < $count} {incr index} { lengthen_chain $chain_name }
+    legalize
+    set previous $arrival
+    set arrival [uplevel #0 $measure]
+    set stage_delay [expr {max(5.0, ($arrival - $previous) / $count)}]
+  }
+  return $arrival
+}
+
+set delay_buffer BUFx4_ASAP7_75t_L
+set root_chain [start_chain clock_root_delay $port_net $port_x $port_y]
+lengthen_chain root_chain
+set register_net [dict get $root_chain tail]
+
+# Tiles: a binary tree under the row of tiles, from a buffer at the clock port to a buffer at the
+# middle of the row, then at the middle of each half, each quarter, and at each tile's clock pin.
+# The tile's clock pin carries about 19 fF of its own tree, so every pin gets a driver of its own.
+set trunk_buffer BUFx12_ASAP7_75t_L
+set leaf_buffer BUFx8_ASAP7_75t_L
+set trunk_offset [ord::microns_to_dbu 4.0]
+proc build_trunk {pins input name} {
+  global trunk_buffer leaf_buffer trunk_offset
+  set xs [lmap pin $pins { lindex [center $pin] 0 }]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {[lindex [center [lindex $pins 0]] 1] - $trunk_offset}]
+  if {[llength $pins] == 1} {
+    set buffer [clock_buffer $leaf_buffer $name $input]
+    [lindex $pins 0] connect [[$buffer findITerm Y] getNet]
+  } else {
+    set buffer [clock_buffer $trunk_buffer $name $input]
+    set half [expr {[llength $pins] / 2}]
+    set output [[$buffer findITerm Y] getNet]
+    build_trunk [lrange $pins 0 [expr {$half - 1}]] $output ${name}_0
+    build_trunk [lrange $pins $half end] $output ${name}_1
+  }
+  place_near $buffer $x $y
+}
+set trunk_root [clock_buffer $trunk_buffer clock_trunk_port $port_net]
+place_near $trunk_root $port_x $port_y
+build_trunk $tile_pins [[$trunk_root findITerm Y] getNet] clock_trunk
+legalize
+
+# Our registers' mean arrival must be the latest tile pin's arrival plus the tiles' insertion delay.
+set insertion [view_insertion [dict get $tile_libs $corner_slow]]
+set tile_latest [tcl::mathfunc::max {*}[lmap pin $tile_pins { pin_arrival $pin }]]
+set needed [expr {$tile_latest + $insertion}]
+set mean [stretch_chain root_chain {mean_clock_arrival clk $corner_slow} $needed]
+set register_net [dict get $root_chain tail]
+puts [format "Tile insertion delay %.1f ps, latest tile pin %.1f ps, our mean %.1f ps behind %d root buffers" \
+  $insertion $tile_latest $mean [llength [dict get $root_chain buffers]]]
+
+# The clock mux that makes cfg_clk moves from its leaf of our tree to a net early in the root
+# chain, with a chain behind it that gives back the lost delay. With both corners loaded, the
+# flow's timer gives cfg_clk one corner's latency up to the mux at both corners, which at the end
+# of a long tree (about 550 ps) made repair add hold buffers that sign-off, one corner at a time,
+# does not ask for. The mux's enable comes from registers at the end of the tree, so the tap
+# leaves it mux_tap ps to settle against the gate's setup.
+set mux_tap 130.0
+set mux_gate [$block findInst u_clock_reset.u_cfg_clock_mux.u_cell]
+set mux_output [[$mux_gate findITerm GCLK] getNet]
+set mux_load [lindex [lmap iterm [$mux_output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+set mux_load_arrival [pin_arrival $mux_load]
+set tap_net ""
+set tap_error inf
+foreach buffer [dict get $root_chain buffers] {
+  set arrival [pin_arrival [$buffer findITerm A]]
+  if {abs($arrival - $mux_tap) < $tap_error} {
+    set tap_net [[$buffer findITerm A] getNet]
+    set tap_error [expr {abs($arrival - $mux_tap)}]
+  }
+}
+[$mux_gate findITerm CLK] disconnect
+[$mux_gate findITerm CLK] connect $tap_net
+lassign [center $mux_gate] mux_x mux_y
+set mux_chain [start_chain clock_mux_delay $mux_output $mux_x $mux_y]
+lengthen_chain mux_chain
+legalize
+set arrival [stretch_chain mux_chain {pin_arrival $mux_load} $mux_load_arrival]
+puts [format "Clock mux on %s at %.1f ps, %d buffers behind it, its first load at %.1f ps against %.1f ps before" \
+  [$tap_net getName] [pin_arrival [$mux_gate findITerm CLK]] [llength [dict get $mux_chain buffers]] $arrival $mux_load_arrival]
+set mean [stretch_chain root_chain {mean_clock_arrival clk $corner_slow} $needed]
+
+# Tiles that the trunk reaches early get delay buffers ahead of their pins.
+set tile_target [expr {$mean - $insertion}]
+set buffer_delay 25.0
+foreach pin $tile_pins {
+  set name [[$pin getInst] getName]
+  for {set added 0} {$added < 24} {incr added} {
+    if {$tile_target - [pin_arrival $pin] < $buffer_delay / 2} break
+    insert_clock_delay $pin $delay_buffer clock_trunk_${name}_delay_$added
+    legalize
+  }
+}
+
+# SRAMs: a buffer beside each clock pin, fed from the tree net behind the root chain whose arrival
+# brings the pin nearest our registers' mean. The buffer's delay and the wire's delay per
+# micron are first guesses, which the trim after placement corrects.
+proc tree_nets {} {
+  global register_net
+  set nets [list $register_net]
+  foreach inst [free_clock_buffers] { lappend nets [[$inst findITerm Y] getNet] }
+  return $nets
+}
+set candidates {}
+foreach net [tree_nets] { lappend candidates [list $net [net_arrival $net]] }
+set macro_buffer BUFx8_ASAP7_75t_L
+set wire_delay_per_um 0.6
+set macro_drivers {}
+foreach pin $sram_pins {
+  set name [[$pin getInst] getName]
   set best ""
   set best_error inf
   foreach candidate $candidates {
@@ -152,47 +311,24 @@ foreach pin $macro_clocks {
     set driver [$net getFirstOutput]
     set source [expr {$driver eq "NULL" ? [lindex [$net getBTerms] 0] : [$driver getInst]}]
     set estimate [expr {$arrival + $buffer_delay + $wire_delay_per_um * [distance $source $pin]}]
-    set error [expr {abs($estimate - $wanted)}]
+    set error [expr {abs($estimate - $mean)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clkbuf_macro_$name]
-  set macro_net [odb::dbNet_create $block clk_macro_$name]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $macro_net
-  $pin connect $macro_net
+  set buffer [clock_buffer $macro_buffer clkbuf_macro_$name $best]
+  $pin connect [[$buffer findITerm Y] getNet]
   place_near $buffer {*}[center $pin]
   dict set macro_drivers $name $buffer
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Trim: delay buffers ahead of a macro that is early by more than half a buffer
-foreach pin $macro_clocks {
-  set macro [$pin getInst]
-  set name [$macro getName]
+legalize
+foreach pin $sram_pins {
+  set name [[$pin getInst] getName]
   for {set added 0} {$added < 24} {incr added} {
-    set early [expr {[wanted_arrival $macro] - [clock_arrival [get_pins $name/clk]]}]
-    if {$early < $buffer_delay / 2} break
-    set driver [dict get $macro_drivers $name]
-    set input [[$driver findITerm A] getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clkbuf_macro_${name}_delay_$added]
-    set net [odb::dbNet_create $block clk_macro_${name}_delay_$added]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $net
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $net
-    lassign [$driver getLocation] x y
-    place_near $delay $x $y
-    dict set macro_drivers $name $delay
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
+    if {$mean - [pin_arrival $pin] < $buffer_delay / 2} break
+    insert_clock_delay $pin $delay_buffer clkbuf_macro_${name}_delay_$added
+    legalize
   }
 }
 
@@ -203,8 +339,9 @@ estimate_parasitics -placement
 foreach pin $macro_clocks {
   set macro [$pin getInst]
   set arrival [clock_arrival [get_pins [$macro getName]/clk]]
+  set wanted [expr {[[$macro getMaster] getName] eq "nne_tile" ? $tile_target : $mean}]
   puts [format "%s: clock pin at %.1f ps, %+.1f ps from where it is wanted" [$macro getName] $arrival \
-    [expr {$arrival - [wanted_arrival $macro]}]]
+    [expr {$arrival - $wanted}]]
 }
 
 repair_timing -setup -repair_tns 100 -setup_margin 10
