@@ -270,6 +270,28 @@ alone leaves ``cfg_clk`` running and the synchronous resets act on every edge. I
 shift (``test_mode`` high) only ``clk`` runs, at 200 MHz, and it also clocks the
 ``cfg_clk`` registers.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each tile builds its own tree from its clock pin on the south edge, through the root gate
+and the fine gates to its registers, about 455 ps deep at SS. At the top, the eight tile
+clock pins hang on a binary tree of their own under the row of tiles. It starts at a buffer
+beside the ``clk`` port and branches at the middle of the row, of each half and of each
+quarter, with one x8 buffer beside each tile pin, since a pin carries about 19 fF of the
+tile's tree. It reaches all eight pins within a picosecond of each other.
+
+The top's registers and the SRAMs are on the tree that the tree builder makes for them,
+behind a chain of x4 buffers at the port. The chain is as long as it takes to bring the
+mean arrival at our registers to the tile pins' arrival plus the tiles' insertion delay, so
+that a tile's registers and ours are clocked together. Each SRAM clock pin gets a buffer
+of its own on the tree net that brings it nearest that mean. The clock mux is fed from
+early in the chain, with the delay that it skips put back behind its output, so that the
+enable from ``div`` still has over 100 ps to settle.
+
+The price is clock path that the two levels do not share, about 700 ps on each side at SS.
+With 5% derate it takes about 70 ps from every path between the tiles and the top, which
+their 0.6 ns budgets absorb, and at FF those paths need hold buffers.
+
 Resets
 ------
 
