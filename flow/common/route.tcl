@@ -7,8 +7,12 @@ set_propagated_clock [all_clocks]
 set_parasitic_models
 set_cell_choices
 
-# Global route
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# Global route. With one adjustment on every layer, the first routed tile carried 85% of its wire
+# on M2 and M3 and most of the router's markers there, with M4 to M6 a tenth used, so the
+# lower layers keep more spare room.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
