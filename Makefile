@@ -70,12 +70,14 @@ ci:
 	bash .ci/run
 
 # Every level from a clean checkout to GDS, the sign-off command at each level, then our
-# own checks. Each step runs whatever failed before it, and the last line lists the misses.
+# own checks. The tile's views are made in a make of their own, which then sees the final
+# database. Each step runs whatever failed before it, and the last line lists the misses.
 SIGNOFF_THREADS ?= 8
 signoff:
 	@failed=""; \
 	run() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
-	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) final views; \
+	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) final; \
+	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) views; \
 	run $(SIGNOFF) run signoff/nne_tile.toml -j $(SIGNOFF_THREADS) --out build/nne_tile/signoff_full; \
 	run $(MAKE) -f flow/Makefile BLOCK=lualaba_nne THREADS=$(SIGNOFF_THREADS) final gds; \
 	run $(SIGNOFF) run signoff/lualaba_nne.toml -j $(SIGNOFF_THREADS) --out build/lualaba_nne/signoff_full; \

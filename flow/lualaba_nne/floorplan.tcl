@@ -156,14 +156,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M1 M2}
+# A rail via every 0.54 um. At the default pitch, a cut on every M2 track, the rails gave the
+# detailed router 2.7 million V1 cuts to check around.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 # The tool's default V6 and V8 cut pitches break the rule deck's spacing.
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M7 straps over each tile reach its M6 supply pins
-define_pdn_grid -name tiles -macro -cells [$tile_master getName] -voltage_domains CORE -halo 0
+# Tiles: M7 straps over each tile reach its M6 supply pins.
+# The halo stops the core's M5 straps at least 1 um short of the tiles' south edges. Cut only by the
+# pins' spacing, VSS straps ended 0.096 um below the tiles' M5 pins, and no wire could reach those pins.
+define_pdn_grid -name tiles -macro -cells [$tile_master getName] -voltage_domains CORE -halo {0 1.0}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid tiles -layers {M7 M8}

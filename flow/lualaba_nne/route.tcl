@@ -26,10 +26,12 @@ estimate_parasitics -global_routing
 report_stage 5_global_repaired
 write_guides $build_dir/5_route.guide
 
-# Detailed route. Each of the first two rounds takes over 20 minutes on four threads, and after
-# the fourth the markers fall by a few a round, so the rounds are capped.
-set route_rounds 8
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_rounds -verbose 1
+# Detailed route. The first two rounds set up every routing window over the whole die and take 13
+# and 19 minutes on six threads, the later ones a minute or two. Each round writes its markers, so
+# a stopped or capped run still shows where they lie.
+set route_rounds 16
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_rounds -verbose 1
 check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
 if {![design_is_routed]} { error "unrouted nets after detailed route" }
 save_stage 5_route.odb
