@@ -11,3 +11,4 @@ top_clock_1,lualaba_nne,cts,0.005,0.000,0.010,,,1091.7,8585,0bc4493
 top_route_1,lualaba_nne,route,0.005,0.000,,0,,,8802,
 tile_route_1,nne_tile,route,0.007,0.000,-0.004,0,0,4776,32214,
 top_clock_2,lualaba_nne,cts,0.007,0.000,,,,1108.6,8684,84f1382
+top_route_2,lualaba_nne,route,0.005,0.000,,0,0,,8743,79b2c5f
