@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
+# Only new and resized cells move in legalization
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -41,27 +41,21 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
+# The router does not take an edited top incrementally. With only the touched nets' wires
+# destroyed, its guides missed the pins of 1,387 untouched nets and it crashed, and with the
+# route stage's pin access as well it had 258,820 markers at 40% of its first round. So every
+# signal wire goes, and the top is routed again as in the route stage.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -verbose
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 16 -verbose 1
+check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
 if {![design_is_routed]} { error "unrouted nets after the ECO" }
 save_stage 5_eco.odb
 

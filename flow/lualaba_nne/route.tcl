@@ -17,7 +17,8 @@ report_stage 5_global
 # Repair on the routes' parasitics, then legalize and reroute what moved
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 5
+# With a 5 ps margin, six scan links still missed hold by up to 8 ps once routed.
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_repaired_congestion.rpt

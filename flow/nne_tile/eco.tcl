@@ -18,52 +18,16 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   exit
 }
 
-# Cells as they stand, to find what the repair touched
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-# Only new and resized cells move in legalization.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
-if {![design_is_routed]} { error "unrouted nets remain" }
+# The router does not take an edited tile incrementally: with the touched nets' wires destroyed
+# and a fresh global route, its first round reported 289,635 markers at 30%. Hold is repaired
+# by threshold swaps instead, which leave every wire in place.
+source flow/common/hold_swap.tcl
+# Hold inside a tile reads a few ps worse in flat timing, hence the margin.
+write_spef $build_dir/5_route.spef
+set swapped [swap_for_hold 6 20 8 $build_dir/5_route.spef [list $corner_slow $corner_fast]]
+puts "ECO: [dict size $swapped] cells swapped to a slower threshold"
+dict for {name master} $swapped { puts "  $name $master" }
+report_stage 5_eco
+report_worst_slack -min -digits 1
+report_cell_mix
 save_stage 5_eco.odb
