@@ -17,6 +17,19 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   exit
 }
 
+# Threshold swaps first, which move no wire
+source flow/common/hold_swap.tcl
+set swapped [swap_for_hold 3 20 8 $build_dir/5_route.spef [list $corner_slow $corner_fast]]
+puts "ECO: [dict size $swapped] cells swapped to a slower threshold"
+dict for {name master} $swapped { puts "  $name $master" }
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  report_stage 5_eco
+  report_worst_slack -min -digits 1
+  report_cell_mix
+  save_stage 5_eco.odb
+  exit
+}
+
 # Cells as they were, so that only new and resized ones move in legalization
 set block [ord::get_db_block]
 set before {}
