@@ -66,3 +66,11 @@ proc swap_for_hold {hold_margin setup_floor rounds spef corners} {
   }
   return $swapped
 }
+
+# Extraction drops the router's patches from the session's database, so the ECO session only
+# lists its swaps, and a session without extraction applies them to the routed database.
+proc write_swaps {swapped path} {
+  set channel [open $path w]
+  dict for {name master} $swapped { puts $channel "$name $master" }
+  close $channel
+}

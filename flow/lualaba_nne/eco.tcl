@@ -11,14 +11,15 @@ read_routed_parasitics 5_route [list $corner_slow $corner_fast]
 report_stage 5_route
 
 # Met timing leaves the routed database as it is.
+source flow/common/hold_swap.tcl
+file delete $build_dir/5_eco_swaps.txt $build_dir/5_eco.odb
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "ECO: setup and hold met, the routed database passes unchanged"
-  save_stage 5_eco.odb
+  write_swaps {} $build_dir/5_eco_swaps.txt
   exit
 }
 
 # Threshold swaps first, which move no wire
-source flow/common/hold_swap.tcl
 set swapped [swap_for_hold 3 20 8 $build_dir/5_route.spef [list $corner_slow $corner_fast]]
 puts "ECO: [dict size $swapped] cells swapped to a slower threshold"
 dict for {name master} $swapped { puts "  $name $master" }
@@ -26,7 +27,7 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   report_stage 5_eco
   report_worst_slack -min -digits 1
   report_cell_mix
-  save_stage 5_eco.odb
+  write_swaps $swapped $build_dir/5_eco_swaps.txt
   exit
 }
 
