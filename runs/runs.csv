@@ -12,3 +12,5 @@ top_route_1,lualaba_nne,route,0.005,0.000,,0,,,8802,
 tile_route_1,nne_tile,route,0.007,0.000,-0.004,0,0,4776,32214,
 top_clock_2,lualaba_nne,cts,0.007,0.000,,,,1108.6,8684,84f1382
 top_route_2,lualaba_nne,route,0.005,0.000,,0,0,,8743,79b2c5f
+tile_route_2,nne_tile,final,0.023,0.000,0.003,0,0,4743,32522,2862925
+top_route_3,lualaba_nne,final,0.017,0.000,-0.014,0,0,1164.4,9448,2862925

@@ -12,7 +12,7 @@ report_stage 5_route
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-source flow/common/hold_swap.tcl
+source flow/common/threshold_swap.tcl
 file delete $build_dir/5_eco_swaps.txt
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "ECO: nothing to repair"
@@ -25,7 +25,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # by threshold swaps instead, which leave every wire in place.
 write_spef $build_dir/5_route.spef
 # Hold inside a tile reads a few ps worse in flat timing, hence the margin.
-set swapped [swap_for_hold 6 20 8 $build_dir/5_route.spef [list $corner_slow $corner_fast]]
+set swapped [swap_cells hold 6 20 8 $build_dir/5_route.spef [list $corner_slow $corner_fast]]
 puts "ECO: [dict size $swapped] cells swapped to a slower threshold"
 dict for {name master} $swapped { puts "  $name $master" }
 report_stage 5_eco
