@@ -69,3 +69,8 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
+reason = "the interface specification ignores address bits 1 and 0 (every access is one aligned 32-bit word) and the protection attributes"
