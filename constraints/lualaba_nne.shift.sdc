@@ -40,9 +40,12 @@ set_input_delay {*}$shift -min 0 $scan_inputs
 set_output_delay {*}$shift -max 2000 $scan_outputs
 set_output_delay {*}$shift -min 0 $scan_outputs
 
+# cfg_clk_out forwards clk through the clock mux, so it is a clock here as in func, not data
+create_generated_clock -name cfg_clk_out -source [get_ports clk] -combinational [get_ports cfg_clk_out]
+
 # Functional ports hold still during shift, and take the same tester budgets
 set functional_inputs [get_ports {s_axis_smp_* s_axil_*} -filter "direction == input"]
-set functional_outputs [get_ports {m_axis_dec_* s_axil_* cfg_clk_out} -filter "direction == output"]
+set functional_outputs [get_ports {m_axis_dec_* s_axil_*} -filter "direction == output"]
 set_input_delay {*}$shift -max 2000 $functional_inputs
 set_input_delay {*}$shift -min 0 $functional_inputs
 set_output_delay {*}$shift -max 2000 $functional_outputs

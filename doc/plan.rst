@@ -387,7 +387,10 @@ edge, and it keeps a 2 um halo, so the strip is at least 48 um tall. M6 over the
 left to the strip buses that cross them.
 
 Tiles route signals on M1 to M6 and bring their supply pins up on M6. The top routes
-signals on M1 to M7 (M7 over the tiles), and M8 and M9 carry only the power mesh.
+signals on M1 to M7 (M7 over the tiles), and M8 and M9 carry only the power mesh. The
+top's M5 straps are thin, so over the strip, where each SRAM draws 4 mW in a small area,
+a second pair of M8 straps halves the distance that M5 carries the current, and the
+stacked vias from M5 to M8 fill the width of each M8 strap.
 
 The top is fed from bumps over its M9 straps, 44 for VDD and 50 for VSS, each a 16 um pad.
 A rail's bumps stand two strap pitches (43.2 um) apart across the die and 50 um apart along

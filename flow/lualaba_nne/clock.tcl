@@ -8,6 +8,18 @@ set_cell_choices
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# test_mode is held in the flow, so buffer_ports passes over it and repair_design does not see
+# its port net, which runs to all eight tiles and the clock mux. It gets a buffer and a repair
+# with the hold released.
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets test_mode] -buffer_name test_mode_buffer \
+  -net_name test_mode_buffered
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+
 # The tree builder counts the clock gates as macros beside the tiles and balances neither against
 # the other, so the tiles' registers came out 500 ps from ours. It would also clock the SRAMs well
 # ahead of the flops that talk to them. So the tree is built for our registers alone, and the
@@ -24,8 +36,9 @@ foreach inst [$block getInsts] {
 # holds it 450 ps behind clk with a chain of delay buffers. Without it the mux is one more gate
 # in clk's tree, which the specification asks for. The constraints come back after the tree.
 delete_generated_clock [get_clocks {cfg_clk cfg_clk_out}]
+# Clusters of at most 30 um, since one leaf of 60 um gave 100 ps of clock slew at the typical corner
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -147,7 +147,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 
 # Power grid: rails, M5 straps, and an M8 and M9 mesh with the supply pins on M9.
 # There are no M6 straps, so M6 stays free for the strip buses, above all over the SRAMs,
-# and the M5 straps reach M8 through small stacked vias.
+# and the M5 straps reach M8 through stacked vias.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -155,13 +155,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# The strip, with both SRAMs at 4 mW each, gets a second pair of M8 straps between those of the
+# mesh. Its thin M5 straps then carry current over half the distance.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 16.2 -number_of_straps 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 # A rail via every 0.54 um. At the default pitch, a cut on every M2 track, the rails gave the
 # detailed router 2.7 million V1 cuts to check around.
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
-# The tool's default V6 and V8 cut pitches break the rule deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
+# The tool's default V6 and V8 cut pitches break the rule deck's spacing. The M5 to M8 stacks fill
+# the M8 strap's width, since with two rows of cuts they gave most of the drop under the SRAMs.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: M7 straps over each tile reach its M6 supply pins.

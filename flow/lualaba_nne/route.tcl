@@ -14,9 +14,14 @@ global_route -congestion_report_file $build_dir/reports/5_global_congestion.rpt 
 estimate_parasitics -global_routing
 report_stage 5_global
 
-# Repair on the routes' parasitics, then legalize and reroute what moved
-repair_design
+# Repair on the routes' parasitics, then legalize and reroute what moved. The slew margin leaves
+# room for the detailed routes and for the ECO's swaps to slower thresholds.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
+# After routing, sign-off read the sample inputs' hold up to 8 ps short in func and 11 ps in shift,
+# which the flow does not time, so the flow asks 20 ps more of them.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {s_axis_smp_tdata[*] s_axis_smp_tvalid}]
 # With a 5 ps margin, six scan links still missed hold by up to 8 ps once routed.
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
