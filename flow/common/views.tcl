@@ -40,6 +40,9 @@ foreach supply {VDD VSS} {
   regsub [format {\s*pin\("%s"\) \{[^\}]*\}} $supply] $text "" text
 }
 regsub {(area : [0-9.]+) *\n} $text "\\1;\n" text
+# The model gives its inputs no slew limit, so neither the repair nor the sign-off of the level
+# above saw edges of up to 1 ns at the tiles' pins. They get the kit's limit of 320 ps.
+regsub -all {(direction : input;)} $text "\\1\n      max_transition : 320;" text
 set channel [open $lib w]
 puts -nonewline $channel $text
 close $channel
