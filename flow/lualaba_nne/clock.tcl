@@ -36,9 +36,11 @@ foreach inst [$block getInsts] {
 # holds it 450 ps behind clk with a chain of delay buffers. Without it the mux is one more gate
 # in clk's tree, which the specification asks for. The constraints come back after the tree.
 delete_generated_clock [get_clocks {cfg_clk cfg_clk_out}]
-# Clusters of at most 30 um, since one leaf of 60 um gave 100 ps of clock slew at the typical corner
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
+# One leaf reached a register 60 um from its buffer, which gave 100 ps of clock slew at the
+# typical corner. A run with clusters of at most 30 um instead ran out of hold buffers below.
+repair_clock_nets -max_wire_length 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -358,7 +360,9 @@ foreach pin $macro_clocks {
 }
 
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 10
+# The scan links take about 2,400 hold buffers here, near the default limit of a fifth of
+# the cells.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
