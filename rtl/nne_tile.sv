@@ -34,6 +34,12 @@ module nne_tile #(
   localparam int COEFFICIENT_BITS = 16;
   localparam int THRESHOLDS = 3;
   localparam int SUM_BITS = 18;
+  // The compressors leave some carry-save bits fixed for every input, and those take no register.
+  // The hidden carry row is 0 below bit 4 and the hidden sum row's top bit is 1. The output carry
+  // row is 0 below bit 2 and above bit 14.
+  localparam int HIDDEN_CARRY_LOW = 4;
+  localparam int OUTPUT_CARRY_LOW = 2;
+  localparam int OUTPUT_CARRY_HIGH = 14;
 
   localparam int OUTPUT_WEIGHT_WORD = 4;
   localparam int PARTIAL_WORD = 8;
@@ -536,8 +542,8 @@ module nne_tile #(
     logic [ROW_SET_BITS-1:0] rows;
     logic [(DIGITS + 1)*SUM_BITS-1:0] product;
     logic [2*SUM_BITS-1:0] reduced;
-    row_t sum;
-    row_t carry;
+    logic [SUM_BITS-2:0] sum;
+    logic [SUM_BITS-1:HIDDEN_CARRY_LOW] carry;
 
     always_comb begin
       rows = '0;
@@ -559,11 +565,12 @@ module nne_tile #(
     );
 
     always_ff @(posedge clock) begin
-      {carry, sum} <= reduced;
+      carry <= reduced[2*SUM_BITS-1:SUM_BITS+HIDDEN_CARRY_LOW];
+      sum <= reduced[SUM_BITS-2:0];
     end
 
-    assign hidden_sum[j] = sum;
-    assign hidden_carry[j] = carry;
+    assign hidden_sum[j] = {1'b1, sum};
+    assign hidden_carry[j] = {carry, HIDDEN_CARRY_LOW'(0)};
   end
 
   // activations (R4), one register and gate per output multiplier
@@ -623,7 +630,7 @@ module nne_tile #(
       logic [DIGITS*SUM_BITS-1:0] product;
       logic [2*SUM_BITS-1:0] reduced;
       row_t sum;
-      row_t carry;
+      logic [OUTPUT_CARRY_HIGH:OUTPUT_CARRY_LOW] carry;
 
       always_comb begin
         rows = '0;
@@ -638,11 +645,12 @@ module nne_tile #(
       end
 
       always_ff @(posedge clock) begin
-        {carry, sum} <= reduced;
+        carry <= reduced[SUM_BITS+OUTPUT_CARRY_HIGH:SUM_BITS+OUTPUT_CARRY_LOW];
+        sum <= reduced[SUM_BITS-1:0];
       end
 
       assign output_sum[d][k] = sum;
-      assign output_carry[d][k] = carry;
+      assign output_carry[d][k] = {(SUM_BITS - 1 - OUTPUT_CARRY_HIGH)'(0), carry, OUTPUT_CARRY_LOW'(0)};
     end
   end
 
