@@ -43,6 +43,52 @@ prove this in its time, so it stays a survivor. Three flag mutants for weights o
 in single places (hidden W[3][4] in tile 2, V[2][1] and V[3][3] in tile 7) are caught only
 by chance and remain a known weakness.
 
+Survivors of the sign-off draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draws on the frozen RTL leave four survivors, three at the tile and one at the
+top. We planted each by hand in a scratch copy of the RTL, in ``u_tile_0`` for the tile's
+draw and in ``u_tile_6`` for the top's, and ran all eleven runs from zeros and from all
+ones, as the mutants check does. Every run passes on every mutant, and none of them can be
+caught at the top's ports.
+
+========= ======================================= ========================================
+survivor  mutant                                  why no port shows it
+========= ======================================= ========================================
+tile 90,  the reset term of ``operand_token``     a token in the window never meets the
+tile 96   stuck at 1, two cells in series on the  tile's reset
+          same net
+tile 99   the reset term of                       the extra load never reaches an output
+          ``hidden_valid_copy[0]`` stuck at 1     sum
+top 99    ``u_tile_6.output_valid`` stuck at 1    the bank takes the AND of all eight
+                                                  ``cand_valid``
+========= ======================================= ========================================
+
+Mutants 90 and 96 act only at an edge where the tile's window holds a token while its reset
+register is high. Both come from the same sample of ``core_reset``. The loader raises the
+commit that reaches the window two edges later only while ``core_reset`` is low, and the
+tile's reset at that edge is the same sample passed through ``tile_reset``. So the two meet
+only at the first two edges from an all-ones start, when the staging registers still hold
+their start values and the extra copy writes what the active registers already hold. A
+probe in the scratch bench counted such edges in every run, none from zeros and two from
+all ones. A bench of the tile alone that raises ``cfg_commit`` and lowers ``rst_n`` together
+does see these mutants in ``cand_data`` within a few thousand random cycles, so only such a
+bench, added to the tile's sign-off configuration, could catch them.
+
+Mutant 99 of the tile loads the activation registers of candidate 0 for a word that the
+reset drops. The probe found such words in the ``core_reset``, ``axil_errors`` and
+``rmw_reset`` runs. But every output sum is taken one edge after a valid word has loaded
+every activation register whose output weight is nonzero, and the products of the others
+are zero, so the extra load never shows. The same tile-alone bench, with random resets,
+commits, writes and words, found no difference in 600,000 cycles. So the mutant is
+equivalent even at the tile's own ports, which the tool's proof did not settle in its time.
+
+Mutant 99 of the top is the one explained above. The probe found tile 6's ``cand_valid``
+apart from tile 0's in 26 to 7,762 cycles of each run, and the AND of all eight never apart
+from the real one, since every tile gets the same valid, commit and reset. Only a bench
+that reads ``cand_valid`` inside the top could catch it, and the sign-off bench may not
+reach inside the design.
+
 Coverage
 --------
 
