@@ -8,13 +8,15 @@ OUT ?= build/signoff
 .PHONY: cases cases-check bench bench-top bench-tile mutants coverage fourstate fourstate-closed early-tile early-top \
         tile-place top-place ci-tile-place floorplan-check floorplan-check-fails ci signoff
 
-# test cases from the reference model
+# test cases from the reference model, for the top's bench and the tile's own
 cases:
 	$(PYTHON) model/cases.py tests/cases
+	$(PYTHON) model/tile_cases.py tests/cases
 
 cases-check:
 	rm -rf build/ci/cases
 	$(PYTHON) model/cases.py build/ci/cases
+	$(PYTHON) model/tile_cases.py build/ci/cases
 	diff -rq tests/cases build/ci/cases
 
 # bench on the RTL, at both levels

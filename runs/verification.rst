@@ -89,6 +89,35 @@ from the real one, since every tile gets the same valid, commit and reset. Only 
 that reads ``cand_valid`` inside the top could catch it, and the sign-off bench may not
 reach inside the design.
 
+The tile's own bench
+~~~~~~~~~~~~~~~~~~~~
+
+Mutants 90 and 96 now have a test. The tile's sign-off configuration runs a second bench,
+``nne_tile_tb``, on the tile alone. It replays two runs that ``model/tile_cases.py`` writes
+from the reference model's tile, with random configuration writes, commits, windows and
+resets, and in ``tile_commit_reset`` most commits meet a reset at the same edge, which the
+top never drives. It checks ``cand_data`` and ``cand_valid`` in every cycle. With each
+mutant planted by hand in a scratch copy of the RTL, both runs fail (first mismatch at
+cycle 162 of ``tile_random`` and cycle 39 of ``tile_commit_reset``), and both pass on the
+real RTL. The sign-off draw on the RTL of this change then catches 19 of 20 control mutants,
+against 17 before (``--only design,bench,coverage,mutants``). The tool counts such an extra
+bench for coverage and mutants but not at a release, so the figure that binds a release is
+still 85%. Mutant 99 of the tile survives, as argued above.
+
+The model's tile and the RTL disagree in three cases that the top never produces, and the
+generator keeps every run clear of them. In each the RTL follows the specification and the
+model does not, so this is a known weakness of the model.
+
+======================================== ==================== ==========================
+case                                     model                RTL and specification
+======================================== ==================== ==========================
+configuration write while the tile's     drops the write      writes the staging word
+reset register is high
+valid window at the last reset edge      drops the word       gives its candidates
+commit while the reset register is high  copies every group   copies one edge later, or
+                                         at that edge         stage by stage
+======================================== ==================== ==========================
+
 Coverage
 --------
 

@@ -11,6 +11,12 @@ gds = "build/nne_tile/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# the tile at its own ports, with commits and resets together, which the top never drives
+[[extra_bench]]
+top = "nne_tile_tb"
+files = ["tb/nne_tile_tb.sv"]
+plusargs = ["+test=tile_random", "+test=tile_commit_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nne_tile.func.sdc"]
