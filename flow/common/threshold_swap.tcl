@@ -37,7 +37,10 @@ proc swap_cells {check margin floor rounds spef corners} {
       foreach pin [[$end path] pins] {
         # Data path only: a path's pins begin with its launch clock tree
         if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} continue
-        set inst [[sta::sta_to_db_pin $pin] getInst]
+        # An output port of the design has no instance
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} continue
+        set inst [$db_pin getInst]
         # Another flop flavour would also change the setup and hold times at its own inputs
         if {[$inst isBlock] || [[$inst getMaster] isSequential]} continue
         dict set candidates [$inst getName] [get_full_name $pin]
