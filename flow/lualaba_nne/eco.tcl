@@ -7,15 +7,37 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_parasitic_models
 set_cell_choices
-read_routed_parasitics 5_route [list $corner_slow $corner_fast]
-report_stage 5_route
+set corners [list $corner_slow $corner_fast]
+set swaps $build_dir/5_eco_swaps.txt
+source flow/common/threshold_swap.tcl
+
+# Setup swaps and hold swaps run in sessions of their own, since the timer stopped on an
+# assertion (sta::TableBlock) when hold swaps followed setup swaps in one session. The hold
+# session starts from the setup session's swaps.
+set check $::env(ECO_CHECK)
+if {$check eq "setup"} {
+  read_routed_parasitics 5_route $corners
+  report_stage 5_route
+  set swapped {}
+} else {
+  foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
+  set swapped {}
+  set channel [open $swaps]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    replace_cell $name $master
+    dict set swapped $name $master
+  }
+  close $channel
+  foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
+  puts "ECO: [dict size $swapped] setup swaps from the first session"
+}
 
 # Met timing leaves the routed database as it is.
-source flow/common/threshold_swap.tcl
-file delete $build_dir/5_eco_swaps.txt
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "ECO: setup and hold met, the routed database passes unchanged"
-  write_swaps {} $build_dir/5_eco_swaps.txt
+  puts "ECO: setup and hold met after the $check session's start"
+  write_swaps $swapped $swaps
   exit
 }
 
@@ -23,15 +45,17 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
 # detailed router does not take an edited top incrementally: with the touched nets' wires
 # destroyed, its guides missed the pins of 1,387 untouched nets and it crashed, and with the
 # route stage's pin access as well it had 258,820 markers at 40% of its first round.
-set corners [list $corner_slow $corner_fast]
-set swapped [swap_cells setup 3 10 8 $build_dir/5_route.spef $corners]
-set swapped [dict merge $swapped [swap_cells hold 3 20 8 $build_dir/5_route.spef $corners]]
-puts "ECO: [dict size $swapped] cells swapped to another threshold"
+if {$check eq "setup"} {
+  set swapped [swap_cells setup 3 10 8 $build_dir/5_route.spef $corners]
+} else {
+  set swapped [dict merge $swapped [swap_cells hold 3 20 8 $build_dir/5_route.spef $corners]]
+  report_stage 5_eco
+  report_worst_slack -min -digits 1
+  report_cell_mix
+}
+puts "ECO: [dict size $swapped] cells swapped to another threshold after the $check session"
 dict for {name master} $swapped { puts "  $name $master" }
-report_stage 5_eco
-report_worst_slack -min -digits 1
-report_cell_mix
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$check eq "hold" && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
   puts "ECO: timing is still not met after the swaps, and sign-off will list the misses"
 }
-write_swaps $swapped $build_dir/5_eco_swaps.txt
+write_swaps $swapped $swaps
