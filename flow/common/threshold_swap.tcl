@@ -36,11 +36,15 @@ proc swap_cells {check margin floor rounds spef corners} {
     foreach end $ends {
       foreach pin [[$end path] pins] {
         # Data path only: a path's pins begin with its launch clock tree
-        if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} continue
-        # An output port of the design has no instance
+        if {[get_property $pin direction] ne "output"} continue
+        # An output port of the design has no instance. The clock tree is told by its nets and
+        # gates, since the pin's clocks property stopped the timer on the top's hold paths.
         set db_pin [sta::sta_to_db_pin $pin]
         if {$db_pin eq "NULL"} continue
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         set inst [$db_pin getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         # Another flop flavour would also change the setup and hold times at its own inputs
         if {[$inst isBlock] || [[$inst getMaster] isSequential]} continue
         dict set candidates [$inst getName] [get_full_name $pin]

@@ -1,37 +1,36 @@
 # Top timing ECO on the routed database, from the slow and fast corners at once
 source flow/common/session.tcl
 source flow/lualaba_nne/extract.tcl
-open_stage 5_route.odb [list $corner_slow $corner_fast]
+# Setup swaps and hold swaps run in sessions of their own. The timer stopped on an assertion
+# (sta::TableBlock) when hold swaps followed setup swaps in one session, and when a session
+# applied earlier swaps to its database. So the hold session opens the database to which the
+# setup swaps were applied, and lists them with its own.
+set check $::env(ECO_CHECK)
+set swaps $build_dir/5_eco_swaps.txt
+set swapped {}
+if {$check eq "setup"} {
+  open_stage 5_route.odb [list $corner_slow $corner_fast]
+} else {
+  open_stage 5_eco.odb [list $corner_slow $corner_fast]
+  set channel [open $swaps]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} { dict set swapped {*}$line }
+  }
+  close $channel
+  puts "ECO: [dict size $swapped] setup swaps in the database"
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitic_models
 set_cell_choices
 set corners [list $corner_slow $corner_fast]
-set swaps $build_dir/5_eco_swaps.txt
 source flow/common/threshold_swap.tcl
-
-# Setup swaps and hold swaps run in sessions of their own, since the timer stopped on an
-# assertion (sta::TableBlock) when hold swaps followed setup swaps in one session. The hold
-# session starts from the setup session's swaps.
-set check $::env(ECO_CHECK)
 if {$check eq "setup"} {
   read_routed_parasitics 5_route $corners
   report_stage 5_route
-  set swapped {}
 } else {
   foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
-  set swapped {}
-  set channel [open $swaps]
-  foreach line [split [string trim [read $channel]] \n] {
-    if {$line eq ""} continue
-    lassign $line name master
-    replace_cell $name $master
-    dict set swapped $name $master
-  }
-  close $channel
-  foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
-  puts "ECO: [dict size $swapped] setup swaps from the first session"
 }
 
 # Met timing leaves the routed database as it is.
