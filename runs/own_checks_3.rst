@@ -75,3 +75,27 @@ omission makes the views' hold constraints optimistic. The hold misses are at
 ``u_tile_4/config_data[56]`` (-10.9 ps at FF), a tile configuration input, and inside the top
 at ``u_feedback.g_bank[5].slice[30]`` (-3.8 ps at SS), where the view-based top passes.
 A margin in the views for the missing derates is the change we have in mind.
+
+Power
+-----
+
+The power script runs the bench's idle, workload and full-load runs on both final netlists
+in Verilator, and times the activity with the sign-off run's typical parasitics. All three
+pass, with each SRAM counted at 4 mW. A run of the same script on the first pass's final
+netlists, made at the start of this pass, gave 10.70, 133.55 and 155.90 mW, so the ratios
+barely moved.
+
+::
+
+    PASS full load: standard cells 157.907 mW, with 2 SRAMs at 4.0 mW 165.907 mW
+    PASS idle: standard cells 11.159 mW, 7.1% of full load, at most 15% (with SRAMs 19.159 mW)
+    PASS line rate: standard cells 135.312 mW, 85.7% of full load, at most 90% (with SRAMs 143.312 mW)
+    CHECK power targets: all pass
+
+=========== ================ ================
+run         first pass       this pass
+=========== ================ ================
+idle        10.70 mW, 6.9%   11.16 mW, 7.1%
+line rate   133.55 mW, 85.7% 135.31 mW, 85.7%
+full load   155.90 mW        157.91 mW
+=========== ================ ================
