@@ -74,7 +74,7 @@ The tile's figures are from its whole sign-off run, and the top's from its run w
 | throughput | 32 symbols per valid cycle | 32 | top sign-off bench, 8406698 |
 | latency, every decision | at most 20 cycles | 10 | top sign-off bench, 8406698 |
 | bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/tile_route_3.rst, runs/top_route_4.rst |
-| mutants | 85% of 30, 70% of 20 | tile 100% and 95%, top 100% and 95% | runs/tile_route_3.rst, runs/top_route_4.rst |
+| mutants | 85% of 30, 70% of 20 | tile 100% and 95% (85% by its main bench alone), top 100% and 95% | runs/tile_route_3.rst, runs/top_route_4.rst |
 | coverage | 90% lines and branches | 100% and 100% | runs/tile_route_3.rst |
 | tile cells | about 27,000 | 28,409 synthesized, 32,922 routed | runs/tile_route_3.rst |
 | top cells | about 10,000 | 11,522 routed | runs/top_route_4.rst |
@@ -83,7 +83,7 @@ The tile's figures are from its whole sign-off run, and the top's from its run w
 | top setup at SS | slack not negative | +6.0 ps | runs/signoff.csv, 8406698 |
 | top hold | slack not negative | -12.6 ps at FF on AXI4-Lite outputs in shift, -5.6 ps into SRAM 0 | runs/top_route_4.rst |
 | top port skew | at most 50 ps | 80.6 ps at SS | runs/top_route_4.rst |
-| flat timing | slack not negative | setup -42.8 ps, hold -3.8 ps at SS | runs/own_checks_3.rst |
+| flat timing | slack not negative | setup -42.8 ps at SS, hold -10.9 ps at FF | runs/own_checks_3.rst |
 | router markers | none | 0 at both levels | runs/tile_route_3.rst, runs/top_route_4.rst |
 | tile DRC | no class beyond a stock block's | pass on 36 of 100 windows | runs/tile_route_3.rst |
 | top DRC | no class beyond a stock block's | not run | signoff/pending |
