@@ -176,3 +176,25 @@ The remaining hold misses are in paths the flow does not time as sign-off does. 
 outputs in shift count from the shift mode's mean clock arrival, which the flow never reads,
 and the SRAM's inputs rest on its typical-only view. The three slew misses are at SS alone,
 by up to 41 ps. drc was left out again for its time.
+
+DRC
+---
+
+After the run above we ran ``drc`` alone on the same GDS (``--only drc``, six jobs). It took
+41 minutes for 240 of the die's 1,200 windows, far less than we had estimated, and found one
+rule broken that stock blocks keep.
+
+::
+
+    OPEN  drc          3 of 4 items passed, 2481 s
+            fail rule/M6.W.2: 368 of 'Max. vertical width of M6 : 640nm' at (240.25, 10.76) in lualaba_nne, (245.65, 10.76) in lualaba_nne, (240.06, 18.36) in lualaba_nne and 365 more; stock blocks have none
+            note: the deck ran on 240 of the die's 1200 windows; --seed draws others
+    M6.W.2 240.225 9.973 240.279 11.547
+
+Each marker is an M6 pad of 54 nm by 1.57 um, the landing of an M5 to M8 via stack. The grid
+change above lets those stacks fill the 1.6 um M8 strap, and the deck allows M6 at most
+640 nm wide. So the fix for the drop broke this rule at every crossing of an M5 and an M8
+strap. With six rows of cuts the pad would stay near the limit, and a trial of that grid on
+this run's placement read 2.16% on VDD and 1.66% on VSS, so the M5 straps over the strip
+need more width or more M8 crossings as well. That is the next grid change, judged again at
+placement before a rebuild.

@@ -15,9 +15,10 @@ The block is **not signed off**. The tile is: its whole `signoff` run ends **SIG
 with all 26 checks passed (runs/tile_route_3.rst). The top's run without `drc` passes 25
 checks, among them `ir`, `levels`, `lvs` and `mutants`, and fails three by small margins:
 `slack` (hold of at most 12.6 ps at FF), `clocks` (port skew of 80.6 ps against 50) and
-`electrical` (three pins up to 41 ps over the slew limit). Its `drc`, on 226 windows, was
-not run. Every open item stands in `signoff/pending` with its figure, and
-runs/top_route_4.rst gives the diagnosis.
+`electrical` (three pins up to 41 ps over the slew limit). Its `drc`, run on its own,
+breaks one rule, M6.W.2, at the M6 pads of the grid's new M5 to M8 via stacks. Every open
+item stands in `signoff/pending` with its figure, and runs/top_route_4.rst gives the
+diagnosis.
 
 The figures come from the tile built from the RTL of commit 0a5b5e3 with the flow of
 commit f178bb2, and the top built on that tile's views with the flow of commit 8406698.
@@ -35,9 +36,9 @@ Closed in this pass:
 
 * The tile's `rtl` item, by the register fix above. The rebuilt tile routes with no marker
   and passes every check, with setup +20.2 ps at SS and hold +2.7 ps at FF.
-* The top's static IR drop: 1.66% on VDD and 1.62% on VSS against the top's 2.0%, from
-  7.13% and 4.81%, after a second pair of M8 straps over the strip and full M5 to M8 via
-  stacks.
+* The top's static IR drop, for now: 1.66% on VDD and 1.62% on VSS against the top's 2.0%,
+  from 7.13% and 4.81%, after a second pair of M8 straps over the strip and full M5 to M8
+  via stacks. Those stacks break the M6 width rule, so the grid must change again.
 * The top's setup: every path meets at every corner, +6.0 ps at SS. The `scan_en` paths are
   gone, since func holds `scan_en` low for sign-off, and shift treats `cfg_clk_out` as the
   forwarded clock it is.
@@ -53,8 +54,9 @@ Closed in this pass:
 Open:
 
 * The top's `slack`, `clocks`, `electrical` and `drc` items, as listed in `signoff/pending`.
-  Port skew is the largest: the tree clocks the sample registers over a spread of about
-  200 ps, and a balance of the port registers after the tree is the next change.
+  The grid's via stacks break M6.W.2 at 368 places in the sampled windows. Port skew is the
+  largest timing item: the tree clocks the sample registers over a spread of about 200 ps,
+  and a balance of the port registers after the tree is the next change.
 * Flat timing still misses setup by 42.8 ps at SS into tile 7's window inputs, and hold by
   10.9 ps at FF into tile 4's configuration inputs and by 3.8 ps inside the top. The tile
   views leave out the timing derates, which accounted for about 30 ps of the setup gap on
@@ -86,7 +88,7 @@ The tile's figures are from its whole sign-off run, and the top's from its run w
 | flat timing | slack not negative | setup -42.8 ps at SS, hold -10.9 ps at FF | runs/own_checks_3.rst |
 | router markers | none | 0 at both levels | runs/tile_route_3.rst, runs/top_route_4.rst |
 | tile DRC | no class beyond a stock block's | pass on 36 of 100 windows | runs/tile_route_3.rst |
-| top DRC | no class beyond a stock block's | not run | signoff/pending |
+| top DRC | no class beyond a stock block's | M6.W.2 broken, 368 markers in 240 of 1,200 windows | runs/top_route_4.rst |
 | static IR drop, tile | 1.0% | 0.26% | runs/tile_route_3.rst |
 | static IR drop, top | 2.0% | 1.66% VDD, 1.62% VSS | runs/top_route_4.rst |
 | routed tile utilization | 58% | 53.4% | runs/own_checks_3.rst |
@@ -134,5 +136,5 @@ levels from a clean checkout to GDS, runs `signoff` at the tile and then at the 
 then our own checks (flat timing, scan shift, the targets and the three power figures),
 and ends with a list of the steps that failed. It takes hours, so it runs outside CI. The
 tile's detailed route takes about 75 minutes and the top's about 40 on eight threads, and
-the top's drc, on 226 windows, is estimated at two and a half hours.
+the top's drc, on 240 windows, about 40 minutes on six jobs.
 Build results go to `build/`, which is not committed.
