@@ -58,3 +58,9 @@ min = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline at RTL freeze: eight tiles at 58% routed utilization in a row over the SRAM strip,
+# about 472.6 x 231.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -30,8 +30,8 @@ lib = { slow = "build/nne_tile/views/nne_tile_SS.lib", typical = "build/nne_tile
 macro_mw.fakeram_256x64 = 4.0
 # Bump feed points on the M9 straps, printed by flow/lualaba_nne/bumps.tcl from the placed top:
 # 44 VDD and 50 VSS bumps of 16 um, three points on the strap under each
-sources.VDD = [["M9", 32.36, 41.31], ["M9", 32.36, 47.31], ["M9", 32.36, 53.31], ["M9", 32.36, 91.31], ["M9", 32.36, 97.31], ["M9", 32.36, 103.31], ["M9", 32.36, 141.31], ["M9", 32.36, 147.31], ["M9", 32.36, 153.31], ["M9", 32.36, 191.31], ["M9", 32.36, 197.31], ["M9", 32.36, 203.31], ["M9", 75.56, 41.31], ["M9", 75.56, 47.31], ["M9", 75.56, 53.31], ["M9", 75.56, 91.31], ["M9", 75.56, 97.31], ["M9", 75.56, 103.31], ["M9", 75.56, 141.31], ["M9", 75.56, 147.31], ["M9", 75.56, 153.31], ["M9", 75.56, 191.31], ["M9", 75.56, 197.31], ["M9", 75.56, 203.31], ["M9", 118.76, 41.31], ["M9", 118.76, 47.31], ["M9", 118.76, 53.31], ["M9", 118.76, 91.31], ["M9", 118.76, 97.31], ["M9", 118.76, 103.31], ["M9", 118.76, 141.31], ["M9", 118.76, 147.31], ["M9", 118.76, 153.31], ["M9", 118.76, 191.31], ["M9", 118.76, 197.31], ["M9", 118.76, 203.31], ["M9", 161.96, 41.31], ["M9", 161.96, 47.31], ["M9", 161.96, 53.31], ["M9", 161.96, 91.31], ["M9", 161.96, 97.31], ["M9", 161.96, 103.31], ["M9", 161.96, 141.31], ["M9", 161.96, 147.31], ["M9", 161.96, 153.31], ["M9", 161.96, 191.31], ["M9", 161.96, 197.31], ["M9", 161.96, 203.31], ["M9", 205.16, 41.31], ["M9", 205.16, 47.31], ["M9", 205.16, 53.31], ["M9", 205.16, 91.31], ["M9", 205.16, 97.31], ["M9", 205.16, 103.31], ["M9", 205.16, 141.31], ["M9", 205.16, 147.31], ["M9", 205.16, 153.31], ["M9", 205.16, 191.31], ["M9", 205.16, 197.31], ["M9", 205.16, 203.31], ["M9", 248.36, 41.31], ["M9", 248.36, 47.31], ["M9", 248.36, 53.31], ["M9", 248.36, 91.31], ["M9", 248.36, 97.31], ["M9", 248.36, 103.31], ["M9", 248.36, 141.31], ["M9", 248.36, 147.31], ["M9", 248.36, 153.31], ["M9", 248.36, 191.31], ["M9", 248.36, 197.31], ["M9", 248.36, 203.31], ["M9", 291.56, 41.31], ["M9", 291.56, 47.31], ["M9", 291.56, 53.31], ["M9", 291.56, 91.31], ["M9", 291.56, 97.31], ["M9", 291.56, 103.31], ["M9", 291.56, 141.31], ["M9", 291.56, 147.31], ["M9", 291.56, 153.31], ["M9", 291.56, 191.31], ["M9", 291.56, 197.31], ["M9", 291.56, 203.31], ["M9", 334.76, 41.31], ["M9", 334.76, 47.31], ["M9", 334.76, 53.31], ["M9", 334.76, 91.31], ["M9", 334.76, 97.31], ["M9", 334.76, 103.31], ["M9", 334.76, 141.31], ["M9", 334.76, 147.31], ["M9", 334.76, 153.31], ["M9", 334.76, 191.31], ["M9", 334.76, 197.31], ["M9", 334.76, 203.31], ["M9", 377.96, 41.31], ["M9", 377.96, 47.31], ["M9", 377.96, 53.31], ["M9", 377.96, 91.31], ["M9", 377.96, 97.31], ["M9", 377.96, 103.31], ["M9", 377.96, 141.31], ["M9", 377.96, 147.31], ["M9", 377.96, 153.31], ["M9", 377.96, 191.31], ["M9", 377.96, 197.31], ["M9", 377.96, 203.31], ["M9", 421.16, 41.31], ["M9", 421.16, 47.31], ["M9", 421.16, 53.31], ["M9", 421.16, 91.31], ["M9", 421.16, 97.31], ["M9", 421.16, 103.31], ["M9", 421.16, 141.31], ["M9", 421.16, 147.31], ["M9", 421.16, 153.31], ["M9", 421.16, 191.31], ["M9", 421.16, 197.31], ["M9", 421.16, 203.31], ["M9", 464.36, 41.31], ["M9", 464.36, 47.31], ["M9", 464.36, 53.31], ["M9", 464.36, 91.31], ["M9", 464.36, 97.31], ["M9", 464.36, 103.31], ["M9", 464.36, 141.31], ["M9", 464.36, 147.31], ["M9", 464.36, 153.31], ["M9", 464.36, 191.31], ["M9", 464.36, 197.31], ["M9", 464.36, 203.31]]
-sources.VSS = [["M9", 50.76, 16.31], ["M9", 50.76, 22.31], ["M9", 50.76, 28.31], ["M9", 50.76, 66.31], ["M9", 50.76, 72.31], ["M9", 50.76, 78.31], ["M9", 50.76, 116.31], ["M9", 50.76, 122.31], ["M9", 50.76, 128.31], ["M9", 50.76, 166.31], ["M9", 50.76, 172.31], ["M9", 50.76, 178.31], ["M9", 50.76, 216.31], ["M9", 50.76, 222.31], ["M9", 50.76, 228.31], ["M9", 93.96, 16.31], ["M9", 93.96, 22.31], ["M9", 93.96, 28.31], ["M9", 93.96, 66.31], ["M9", 93.96, 72.31], ["M9", 93.96, 78.31], ["M9", 93.96, 116.31], ["M9", 93.96, 122.31], ["M9", 93.96, 128.31], ["M9", 93.96, 166.31], ["M9", 93.96, 172.31], ["M9", 93.96, 178.31], ["M9", 93.96, 216.31], ["M9", 93.96, 222.31], ["M9", 93.96, 228.31], ["M9", 137.16, 16.31], ["M9", 137.16, 22.31], ["M9", 137.16, 28.31], ["M9", 137.16, 66.31], ["M9", 137.16, 72.31], ["M9", 137.16, 78.31], ["M9", 137.16, 116.31], ["M9", 137.16, 122.31], ["M9", 137.16, 128.31], ["M9", 137.16, 166.31], ["M9", 137.16, 172.31], ["M9", 137.16, 178.31], ["M9", 137.16, 216.31], ["M9", 137.16, 222.31], ["M9", 137.16, 228.31], ["M9", 180.36, 16.31], ["M9", 180.36, 22.31], ["M9", 180.36, 28.31], ["M9", 180.36, 66.31], ["M9", 180.36, 72.31], ["M9", 180.36, 78.31], ["M9", 180.36, 116.31], ["M9", 180.36, 122.31], ["M9", 180.36, 128.31], ["M9", 180.36, 166.31], ["M9", 180.36, 172.31], ["M9", 180.36, 178.31], ["M9", 180.36, 216.31], ["M9", 180.36, 222.31], ["M9", 180.36, 228.31], ["M9", 223.56, 16.31], ["M9", 223.56, 22.31], ["M9", 223.56, 28.31], ["M9", 223.56, 66.31], ["M9", 223.56, 72.31], ["M9", 223.56, 78.31], ["M9", 223.56, 116.31], ["M9", 223.56, 122.31], ["M9", 223.56, 128.31], ["M9", 223.56, 166.31], ["M9", 223.56, 172.31], ["M9", 223.56, 178.31], ["M9", 223.56, 216.31], ["M9", 223.56, 222.31], ["M9", 223.56, 228.31], ["M9", 266.76, 16.31], ["M9", 266.76, 22.31], ["M9", 266.76, 28.31], ["M9", 266.76, 66.31], ["M9", 266.76, 72.31], ["M9", 266.76, 78.31], ["M9", 266.76, 116.31], ["M9", 266.76, 122.31], ["M9", 266.76, 128.31], ["M9", 266.76, 166.31], ["M9", 266.76, 172.31], ["M9", 266.76, 178.31], ["M9", 266.76, 216.31], ["M9", 266.76, 222.31], ["M9", 266.76, 228.31], ["M9", 309.96, 16.31], ["M9", 309.96, 22.31], ["M9", 309.96, 28.31], ["M9", 309.96, 66.31], ["M9", 309.96, 72.31], ["M9", 309.96, 78.31], ["M9", 309.96, 116.31], ["M9", 309.96, 122.31], ["M9", 309.96, 128.31], ["M9", 309.96, 166.31], ["M9", 309.96, 172.31], ["M9", 309.96, 178.31], ["M9", 309.96, 216.31], ["M9", 309.96, 222.31], ["M9", 309.96, 228.31], ["M9", 353.16, 16.31], ["M9", 353.16, 22.31], ["M9", 353.16, 28.31], ["M9", 353.16, 66.31], ["M9", 353.16, 72.31], ["M9", 353.16, 78.31], ["M9", 353.16, 116.31], ["M9", 353.16, 122.31], ["M9", 353.16, 128.31], ["M9", 353.16, 166.31], ["M9", 353.16, 172.31], ["M9", 353.16, 178.31], ["M9", 353.16, 216.31], ["M9", 353.16, 222.31], ["M9", 353.16, 228.31], ["M9", 396.36, 16.31], ["M9", 396.36, 22.31], ["M9", 396.36, 28.31], ["M9", 396.36, 66.31], ["M9", 396.36, 72.31], ["M9", 396.36, 78.31], ["M9", 396.36, 116.31], ["M9", 396.36, 122.31], ["M9", 396.36, 128.31], ["M9", 396.36, 166.31], ["M9", 396.36, 172.31], ["M9", 396.36, 178.31], ["M9", 396.36, 216.31], ["M9", 396.36, 222.31], ["M9", 396.36, 228.31], ["M9", 439.56, 16.31], ["M9", 439.56, 22.31], ["M9", 439.56, 28.31], ["M9", 439.56, 66.31], ["M9", 439.56, 72.31], ["M9", 439.56, 78.31], ["M9", 439.56, 116.31], ["M9", 439.56, 122.31], ["M9", 439.56, 128.31], ["M9", 439.56, 166.31], ["M9", 439.56, 172.31], ["M9", 439.56, 178.31], ["M9", 439.56, 216.31], ["M9", 439.56, 222.31], ["M9", 439.56, 228.31]]
+sources.VDD = [["M9", 32.36, 34.83], ["M9", 32.36, 40.83], ["M9", 32.36, 46.83], ["M9", 32.36, 84.83], ["M9", 32.36, 90.83], ["M9", 32.36, 96.83], ["M9", 32.36, 134.83], ["M9", 32.36, 140.83], ["M9", 32.36, 146.83], ["M9", 32.36, 184.83], ["M9", 32.36, 190.83], ["M9", 32.36, 196.83], ["M9", 75.56, 34.83], ["M9", 75.56, 40.83], ["M9", 75.56, 46.83], ["M9", 75.56, 84.83], ["M9", 75.56, 90.83], ["M9", 75.56, 96.83], ["M9", 75.56, 134.83], ["M9", 75.56, 140.83], ["M9", 75.56, 146.83], ["M9", 75.56, 184.83], ["M9", 75.56, 190.83], ["M9", 75.56, 196.83], ["M9", 118.76, 34.83], ["M9", 118.76, 40.83], ["M9", 118.76, 46.83], ["M9", 118.76, 84.83], ["M9", 118.76, 90.83], ["M9", 118.76, 96.83], ["M9", 118.76, 134.83], ["M9", 118.76, 140.83], ["M9", 118.76, 146.83], ["M9", 118.76, 184.83], ["M9", 118.76, 190.83], ["M9", 118.76, 196.83], ["M9", 161.96, 34.83], ["M9", 161.96, 40.83], ["M9", 161.96, 46.83], ["M9", 161.96, 84.83], ["M9", 161.96, 90.83], ["M9", 161.96, 96.83], ["M9", 161.96, 134.83], ["M9", 161.96, 140.83], ["M9", 161.96, 146.83], ["M9", 161.96, 184.83], ["M9", 161.96, 190.83], ["M9", 161.96, 196.83], ["M9", 205.16, 34.83], ["M9", 205.16, 40.83], ["M9", 205.16, 46.83], ["M9", 205.16, 84.83], ["M9", 205.16, 90.83], ["M9", 205.16, 96.83], ["M9", 205.16, 134.83], ["M9", 205.16, 140.83], ["M9", 205.16, 146.83], ["M9", 205.16, 184.83], ["M9", 205.16, 190.83], ["M9", 205.16, 196.83], ["M9", 248.36, 34.83], ["M9", 248.36, 40.83], ["M9", 248.36, 46.83], ["M9", 248.36, 84.83], ["M9", 248.36, 90.83], ["M9", 248.36, 96.83], ["M9", 248.36, 134.83], ["M9", 248.36, 140.83], ["M9", 248.36, 146.83], ["M9", 248.36, 184.83], ["M9", 248.36, 190.83], ["M9", 248.36, 196.83], ["M9", 291.56, 34.83], ["M9", 291.56, 40.83], ["M9", 291.56, 46.83], ["M9", 291.56, 84.83], ["M9", 291.56, 90.83], ["M9", 291.56, 96.83], ["M9", 291.56, 134.83], ["M9", 291.56, 140.83], ["M9", 291.56, 146.83], ["M9", 291.56, 184.83], ["M9", 291.56, 190.83], ["M9", 291.56, 196.83], ["M9", 334.76, 34.83], ["M9", 334.76, 40.83], ["M9", 334.76, 46.83], ["M9", 334.76, 84.83], ["M9", 334.76, 90.83], ["M9", 334.76, 96.83], ["M9", 334.76, 134.83], ["M9", 334.76, 140.83], ["M9", 334.76, 146.83], ["M9", 334.76, 184.83], ["M9", 334.76, 190.83], ["M9", 334.76, 196.83], ["M9", 377.96, 34.83], ["M9", 377.96, 40.83], ["M9", 377.96, 46.83], ["M9", 377.96, 84.83], ["M9", 377.96, 90.83], ["M9", 377.96, 96.83], ["M9", 377.96, 134.83], ["M9", 377.96, 140.83], ["M9", 377.96, 146.83], ["M9", 377.96, 184.83], ["M9", 377.96, 190.83], ["M9", 377.96, 196.83], ["M9", 421.16, 34.83], ["M9", 421.16, 40.83], ["M9", 421.16, 46.83], ["M9", 421.16, 84.83], ["M9", 421.16, 90.83], ["M9", 421.16, 96.83], ["M9", 421.16, 134.83], ["M9", 421.16, 140.83], ["M9", 421.16, 146.83], ["M9", 421.16, 184.83], ["M9", 421.16, 190.83], ["M9", 421.16, 196.83], ["M9", 464.36, 34.83], ["M9", 464.36, 40.83], ["M9", 464.36, 46.83], ["M9", 464.36, 84.83], ["M9", 464.36, 90.83], ["M9", 464.36, 96.83], ["M9", 464.36, 134.83], ["M9", 464.36, 140.83], ["M9", 464.36, 146.83], ["M9", 464.36, 184.83], ["M9", 464.36, 190.83], ["M9", 464.36, 196.83]]
+sources.VSS = [["M9", 50.76, 9.83], ["M9", 50.76, 15.83], ["M9", 50.76, 21.83], ["M9", 50.76, 59.83], ["M9", 50.76, 65.83], ["M9", 50.76, 71.83], ["M9", 50.76, 109.83], ["M9", 50.76, 115.83], ["M9", 50.76, 121.83], ["M9", 50.76, 159.83], ["M9", 50.76, 165.83], ["M9", 50.76, 171.83], ["M9", 50.76, 209.83], ["M9", 50.76, 215.83], ["M9", 50.76, 221.83], ["M9", 93.96, 9.83], ["M9", 93.96, 15.83], ["M9", 93.96, 21.83], ["M9", 93.96, 59.83], ["M9", 93.96, 65.83], ["M9", 93.96, 71.83], ["M9", 93.96, 109.83], ["M9", 93.96, 115.83], ["M9", 93.96, 121.83], ["M9", 93.96, 159.83], ["M9", 93.96, 165.83], ["M9", 93.96, 171.83], ["M9", 93.96, 209.83], ["M9", 93.96, 215.83], ["M9", 93.96, 221.83], ["M9", 137.16, 9.83], ["M9", 137.16, 15.83], ["M9", 137.16, 21.83], ["M9", 137.16, 59.83], ["M9", 137.16, 65.83], ["M9", 137.16, 71.83], ["M9", 137.16, 109.83], ["M9", 137.16, 115.83], ["M9", 137.16, 121.83], ["M9", 137.16, 159.83], ["M9", 137.16, 165.83], ["M9", 137.16, 171.83], ["M9", 137.16, 209.83], ["M9", 137.16, 215.83], ["M9", 137.16, 221.83], ["M9", 180.36, 9.83], ["M9", 180.36, 15.83], ["M9", 180.36, 21.83], ["M9", 180.36, 59.83], ["M9", 180.36, 65.83], ["M9", 180.36, 71.83], ["M9", 180.36, 109.83], ["M9", 180.36, 115.83], ["M9", 180.36, 121.83], ["M9", 180.36, 159.83], ["M9", 180.36, 165.83], ["M9", 180.36, 171.83], ["M9", 180.36, 209.83], ["M9", 180.36, 215.83], ["M9", 180.36, 221.83], ["M9", 223.56, 9.83], ["M9", 223.56, 15.83], ["M9", 223.56, 21.83], ["M9", 223.56, 59.83], ["M9", 223.56, 65.83], ["M9", 223.56, 71.83], ["M9", 223.56, 109.83], ["M9", 223.56, 115.83], ["M9", 223.56, 121.83], ["M9", 223.56, 159.83], ["M9", 223.56, 165.83], ["M9", 223.56, 171.83], ["M9", 223.56, 209.83], ["M9", 223.56, 215.83], ["M9", 223.56, 221.83], ["M9", 266.76, 9.83], ["M9", 266.76, 15.83], ["M9", 266.76, 21.83], ["M9", 266.76, 59.83], ["M9", 266.76, 65.83], ["M9", 266.76, 71.83], ["M9", 266.76, 109.83], ["M9", 266.76, 115.83], ["M9", 266.76, 121.83], ["M9", 266.76, 159.83], ["M9", 266.76, 165.83], ["M9", 266.76, 171.83], ["M9", 266.76, 209.83], ["M9", 266.76, 215.83], ["M9", 266.76, 221.83], ["M9", 309.96, 9.83], ["M9", 309.96, 15.83], ["M9", 309.96, 21.83], ["M9", 309.96, 59.83], ["M9", 309.96, 65.83], ["M9", 309.96, 71.83], ["M9", 309.96, 109.83], ["M9", 309.96, 115.83], ["M9", 309.96, 121.83], ["M9", 309.96, 159.83], ["M9", 309.96, 165.83], ["M9", 309.96, 171.83], ["M9", 309.96, 209.83], ["M9", 309.96, 215.83], ["M9", 309.96, 221.83], ["M9", 353.16, 9.83], ["M9", 353.16, 15.83], ["M9", 353.16, 21.83], ["M9", 353.16, 59.83], ["M9", 353.16, 65.83], ["M9", 353.16, 71.83], ["M9", 353.16, 109.83], ["M9", 353.16, 115.83], ["M9", 353.16, 121.83], ["M9", 353.16, 159.83], ["M9", 353.16, 165.83], ["M9", 353.16, 171.83], ["M9", 353.16, 209.83], ["M9", 353.16, 215.83], ["M9", 353.16, 221.83], ["M9", 396.36, 9.83], ["M9", 396.36, 15.83], ["M9", 396.36, 21.83], ["M9", 396.36, 59.83], ["M9", 396.36, 65.83], ["M9", 396.36, 71.83], ["M9", 396.36, 109.83], ["M9", 396.36, 115.83], ["M9", 396.36, 121.83], ["M9", 396.36, 159.83], ["M9", 396.36, 165.83], ["M9", 396.36, 171.83], ["M9", 396.36, 209.83], ["M9", 396.36, 215.83], ["M9", 396.36, 221.83], ["M9", 439.56, 9.83], ["M9", 439.56, 15.83], ["M9", 439.56, 21.83], ["M9", 439.56, 59.83], ["M9", 439.56, 65.83], ["M9", 439.56, 71.83], ["M9", 439.56, 109.83], ["M9", 439.56, 115.83], ["M9", 439.56, 121.83], ["M9", 439.56, 159.83], ["M9", 439.56, 165.83], ["M9", 439.56, 171.83], ["M9", 439.56, 209.83], ["M9", 439.56, 215.83], ["M9", 439.56, 221.83]]
 
 [[crossing]]
 scheme = "reset"

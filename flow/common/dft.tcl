@@ -55,25 +55,32 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nearest neighbour order from the chain's scan input
+# Nearest neighbour order from the chain's scan input, finishing each clock gate's flops before
+# moving on. A link between two gates' flops sees their branches apart from the root down, and
+# its hold then takes delay cells against the derates on both branches.
 proc order_chain {flops start} {
   set left {}
-  foreach flop $flops { lappend left [list $flop {*}[center $flop]] }
+  foreach flop $flops {
+    set clock [[$flop findITerm CLK] getNet]
+    lappend left [list $flop {*}[center $flop] [expr {$clock eq "NULL" ? "" : [$clock getName]}]]
+  }
   lassign $start x y
+  set group ""
   set order {}
   while {[llength $left]} {
-    set best 0
+    set best -1
     set best_distance inf
     set index 0
     foreach entry $left {
       set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {[lindex $entry 3] ne $group} { set distance [expr {$distance + 1e15}] }
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $index
       }
       incr index
     }
-    lassign [lindex $left $best] flop x y
+    lassign [lindex $left $best] flop x y group
     lappend order $flop
     set left [lreplace $left $best $best]
   }
