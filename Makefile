@@ -89,3 +89,6 @@ signoff:
 
 # our own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# hand-off views of both levels, and their read-back
+include flow/handoff.mk
