@@ -236,40 +236,175 @@ edge after ``rst_n`` is asserted, and last at the fourth edge after ``rst_n`` is
 Where requests meet
 -------------------
 
-================================================ ============================================================
-case                                             outcome
-================================================ ============================================================
-AXI4-Lite SRAM access while a load runs          waits until the load is done, then completes normally
-AXI4-Lite read of a word that a load reads       the order is free: both read the same word
-LOAD while busy                                  SLVERR, the running load goes on
-LOAD with a profile index above 5                SLVERR, nothing starts
-unmapped address, read or write                  DECERR, RDATA zero, nothing changes
-partial strobes (WSTRB not 0xF)                  SLVERR, nothing changes, for every address
-write of one SRAM half                           read-modify-write, the other half is kept
-write and read at the same cfg edge              the write goes first, the read waits in IDLE
-AWVALID without WVALID, or the reverse           the slave waits in IDLE, and a read may go first
-SRAM or LOAD access while the core is in reset   SLVERR
-SRAM access when the core reset comes during it  SLVERR if the reset acts before the slave
-                                                 sees the acknowledgement. A write may already
-                                                 be done then
-LOAD just before a core reset                    a LOAD that got OKAY is dropped if the core
-                                                 reset acts before the loader starts
-STATUS or ID read while the core is in reset     OKAY, with the current values (busy is 0)
-any access while ``cfg_rst_n`` is asserted       no handshake: every ready and valid is low
-``cfg_rst_n`` during a read-modify-write         the engine finishes the word or never
-                                                 starts it. It writes only while the request
-                                                 is still high
-``cfg_rst_n`` with an SRAM write waiting         the request falls and the write is dropped
-``cfg_rst_n`` with BVALID or AWREADY high        they fall at once, and the slave restarts
-                                                 in IDLE after the reset
-commit and core reset together                   a commit raised before the core reset is
-                                                 completed in every tile, and STATUS shows
-                                                 it. A load still copying is abandoned, and
-                                                 the active profile stays
-first sample beat after a core reset             taken if valid at the first edge at which
-                                                 ``core_reset`` is low, decided with zero
-                                                 history and ``prev`` zero
-first AXI4-Lite access after ``cfg_reset``       seen in IDLE at the first cfg edge after
-                                                 ``cfg_reset`` falls
-sample words before the first commit             dropped, and no decision beat is sent
-================================================ ============================================================
+Requests can meet at the slave, at an SRAM, at the loader, at the status register and at a
+reset. The slave serves one transaction at a time, so two AXI4-Lite requests never overlap
+inside the block. They meet only in IDLE, and from there on the engine and the loader share
+the SRAMs, the loader and the slave share STATUS, and either reset can cut into any of them.
+This section gives the outcome of each such meeting, or says that the order is free.
+
+Each case names the run of the top-level testbench that shows it. The runs are written by the
+reference model (``model/cases.py``) into ``tests/cases``, and every one of them runs on the
+RTL under ``make bench-top`` and on the synthesized and the final netlists in the sign-off
+``gatesim`` check of ``make signoff``. Runs whose names begin with ``tile_`` drive one tile at
+its own ports and run under ``make bench-tile``. Below, H is the cfg edge of a write's WRITE
+state or a read's READ state, and S is the edge at which a load starts, as in the slave timing
+and load sections above. A reset acts at an edge when ``core_reset`` or ``cfg_reset`` is high
+just before it.
+
+One SRAM word
+~~~~~~~~~~~~~
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+write and read of one word at the   the write goes first, and the read waits in IDLE  ``axil_errors``
+same cfg edge (AWVALID, WVALID and  and then returns the written value
+ARVALID high in IDLE)
+AWVALID without WVALID, or the      the slave waits in IDLE for the pair, and a read  ``axil_errors``
+reverse, with ARVALID high          goes first
+writes of the two halves of one     each write is a read-modify-write of the whole    ``sram_halves``
+word, in either order, and a        word, so the other half keeps its value, and the
+rewrite of one half                 last write of a half wins
+read with RREADY a few cfg edges    RVALID and RDATA hold, and the slave serves       ``axil_errors``
+late                                nothing else until the handshake
+=================================== ================================================= ==================
+
+SRAMs during a LOAD
+~~~~~~~~~~~~~~~~~~~
+
+The loader and the engine share each SRAM's port without arbitration, because they never
+access in the same cycle. The engine starts only while no load runs, and the slave can take a
+LOAD only after the previous SRAM access has been acknowledged, so the engine is idle again
+well before a load that follows can start. Every run writes its SRAM image before its first
+LOAD and so shows this.
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+SRAM write while a load runs        the request waits in WWAIT until the load ends,   ``axil_errors``
+                                    then completes with OKAY
+SRAM write to a word that the       the load reads the old value, because the write   ``cfg_reset``
+running load reads                  waits for the load. Software must finish writing
+                                    a profile before its LOAD. In the run the
+                                    waiting write is then dropped by ``cfg_rst_n``
+SRAM read while a load runs, also   the request waits in RWAIT until the load ends.   ``cfg_reset``
+of a word that the load reads       Neither changes the word, so the order of the
+                                    two reads is free
+=================================== ================================================= ==================
+
+No run completes a write to a word of the running load after that load has ended. The
+outcome follows from the same wait as the write in ``axil_errors``.
+
+LOAD during a LOAD
+~~~~~~~~~~~~~~~~~~
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+LOAD while a load runs              SLVERR, and the running load goes on unchanged    ``axil_errors``
+LOAD with an index above 5, or      SLVERR, nothing starts                            ``axil_errors``
+with WSTRB not 0xF
+LOAD in mid-traffic, the token on   the token splits the stream, so every word uses   ``weight_switch``,
+a valid word or a bubble            exactly one profile and none is dropped           ``pruned``
+=================================== ================================================= ==================
+
+STATUS during a commit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loader changes busy, loaded and profile at one edge, S+44, and the slave takes all three at
+the one cfg edge of its READ state. So a STATUS read never shows a mix of the two states.
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+STATUS read while a load runs       busy is 1, and loaded and profile still give the  ``axil_errors``
+                                    previous commit
+STATUS read with H at S+43 or       busy 1 and the previous profile. A read with H    none next to the
+earlier, or at S+45 or later        at S+45 or later shows busy 0, loaded 1 and the   commit (see below)
+                                    new profile
+STATUS read after a core reset      the new profile if the reset acted at S+45 or     ``core_reset``
+that comes near the commit          later, else the old one
+=================================== ================================================= ==================
+
+Every run that loads a profile polls STATUS until busy falls, and the bench checks each read
+against the model. The reads nearest the commit have H at S+41 and S+53, and in the fifteen
+commits at the end of ``weight_switch`` at S+37 and S+49. So every run shows both sides of
+the commit, but no run reads STATUS with H at S+43 or S+45, the cfg edges on either side of
+it.
+
+Resets of the core
+~~~~~~~~~~~~~~~~~~
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+SRAM or LOAD access while the core  SLVERR, and a read gets RDATA zero. STATUS and    ``axil_errors``
+is in reset                         ID read with OKAY and their current values (busy
+                                    is 0), and an unmapped address gets DECERR
+SRAM write whose core reset first   H+1 or H+2: SLVERR, the word is not written.      ``axil_errors``,
+acts at H+1, H+2, H+3 or later      H+3: SLVERR, but the word is already written.     ``rmw_reset``
+                                    H+4 or later: OKAY
+SRAM read whose core reset first    SLVERR with RDATA zero                            ``axil_errors``
+acts at H+1 to H+3
+write whose WRITE edge is the last  SLVERR for the first, OKAY for the second         ``axil_errors``
+cfg edge in reset, or the first
+after it
+LOAD with OKAY just before a core   dropped if the reset acts at H+1, where the       ``axil_errors``
+reset                               loader would start, and STATUS keeps the old
+                                    profile. A load that has started is abandoned
+                                    the same way
+commit and core reset together      a commit raised at S+44 with the reset acting     ``core_reset``,
+                                    at S+45 or later is completed in every tile, and  ``tile_commit_reset``
+                                    STATUS shows it. With the reset acting at S+44
+                                    or earlier the load is abandoned, and the active
+                                    profile and STATUS stay
+first sample beat after a core      taken if valid at the first edge at which         ``core_reset``,
+reset                               ``core_reset`` is low, and decided with zero      ``rmw_reset``
+                                    history and ``prev`` zero
+sample words during a core reset    dropped, and the words in flight with them        ``core_reset``
+=================================== ================================================= ==================
+
+The core reset leaves the AXI4-Lite side running, and ``cfg_clk_out`` keeps toggling.
+
+Resets of the AXI4-Lite side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+any access while ``cfg_rst_n`` is   no handshake, because every ready and valid       ``cfg_reset``
+asserted                            output is low from the moment the pin falls
+``cfg_rst_n`` with AWREADY high and the slave restarts in IDLE, and takes the write   ``cfg_reset``
+the master holding its write        afresh after the reset
+``cfg_rst_n`` with ARREADY high     the read is lost, and the master gets no response ``cfg_reset``
+``cfg_rst_n`` with BVALID high      BVALID falls at once, and the write is already    ``cfg_reset``
+                                    done
+``cfg_rst_n`` with an SRAM write    the request falls and the write is dropped, while ``cfg_reset``
+waiting behind a load               the load goes on and commits
+``cfg_rst_n`` during a              the engine writes the whole word or nothing.      ``cfg_reset``,
+read-modify-write                   With ``cfg_rst_n`` falling just before edge H-1   ``rmw_reset``
+                                    it never starts, and just before H or H+1 it
+                                    finishes the word, even where the master gives
+                                    up and gets no response
+LOAD with its handshake as          the load starts unless ``cfg_reset`` acts at      none
+``cfg_rst_n`` falls                 H+1, and the master sees no response in either
+                                    case, so only STATUS tells
+first access after ``cfg_reset``    seen in IDLE at the first cfg edge after          ``cfg_reset``
+                                    ``cfg_reset`` falls
+sample words during ``cfg_rst_n``   taken and decided as usual                        ``cfg_reset``
+=================================== ================================================= ==================
+
+Both resets
+~~~~~~~~~~~
+
+=================================== ================================================= ==================
+case                                outcome                                           run
+=================================== ================================================= ==================
+both resets together                as each alone, and STATUS clears to 0 as at       ``rmw_reset``
+                                    power-up, and ``cfg_clk_out`` stops
+sample words before the first       dropped, and no decision beat is sent             ``weight_switch``,
+commit after power-up                                                                 ``rmw_reset``
+=================================== ================================================= ==================
+
+The four-state run (``make fourstate``, in Icarus) starts the RTL from unknown registers with
+both resets asserted, and finds no control output unknown once they have acted.

@@ -1,29 +1,37 @@
-"""Standard-cell power at idle, line rate and full load, from bench runs on the final netlist."""
+"""Standard-cell power at idle, line rate and full load, from bench runs on the final netlists."""
 
 # Seen to fail: --self-test takes the full-load run for idle and line rate as well, so both come out at
-# 100% of full load against their bounds of 15% and 90%, which the self-test expects to fail.
-# The figures rest on the typical corner. The SRAMs' abstract, typical-only model gives no figure we
-# trust, so its power is left out and the requirements' 4 mW per SRAM stands beside the standard cells.
-# All of them are estimates.
+# 100% of full load against their bounds of 15% and 90%, and it moves every fifth flop of a scratch copy
+# of the tile's netlist onto the ungated clock. The self-test expects all three items to fail.
+# The figures rest on the typical corner, which sign-off's power check also takes. The SRAMs' abstract,
+# typical-only model gives no figure we trust, so its power is left out and the requirements' 4 mW per
+# SRAM stands beside the standard cells. All of them are estimates.
 
 import argparse
 import os
 import re
 import subprocess
 import sys
+import time
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import ROOT, Failure, cell_models, netlist_of, run, write_if_changed  # noqa: E402
+from scan_shift import LIBERTY_DIR, ROOT, Failure, cell_models, netlist_of, run, write_if_changed  # noqa: E402
 
 RUNS = [("idle", "idle"), ("line rate", "workload"), ("full load", "full_load")]
 IDLE_SHARE_LIMIT = 0.15
 LINE_RATE_SHARE_LIMIT = 0.90
 SRAM_MW = 4.0
 SRAM_COUNT = 2
+SRAM_MASTER = "fakeram_256x64"
 TILE_COUNT = 8
 ACTIVITY_MINIMUM = 0.95
 PERIOD_NS = 1.0
+GATED_MINIMUM = 0.90
+GROUP_TOLERANCE = 0.01
 THREADS = int(os.environ.get("THREADS", "3"))
+SIGNOFF_CONFIGURATION = "signoff/lualaba_nne.toml"
+CORNER_LIBERTY = os.path.join(LIBERTY_DIR, "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib")
 STIMULUS_BITS = 360
 CYCLE_CODE = 0xA
 
@@ -98,6 +106,24 @@ if {{$::clock_tree_built}} {{ set_propagated_clock [all_clocks] }}
 read_saif -scope {scope} {saif}
 report_activity_annotation
 report_power -digits 6
+
+# Each leaf instance's power, summed by part
+set scene [sta::cmd_scene]
+array set part_power {{}}
+foreach inst [sta::network_leaf_instances] {{
+  set name [get_full_name $inst]
+  if {{[regexp {{^u_tile_(\d+)/}} $name -> tile]}} {{
+    set part tile_$tile
+  }} elseif {{[get_property $inst ref_name] eq "{sram}"}} {{
+    set part sram
+  }} else {{
+    set part top
+  }}
+  set total [lindex [sta::instance_power $inst $scene] 3]
+  if {{![info exists part_power($part)]}} {{ set part_power($part) 0.0 }}
+  set part_power($part) [expr {{$part_power($part) + $total}}]
+}}
+foreach part [lsort [array names part_power]] {{ puts [format "PART %s %.9e" $part $part_power($part)] }}
 """
 
 
@@ -163,17 +189,35 @@ def build_bench(netlists, work):
     return os.path.join(objects, "bench")
 
 
-def simulate(bench, test, window, work):
+def run_parallel(jobs):
+    """Runs (command, log) pairs, at most THREADS at once, and gives each one's exit status."""
+    waiting = list(enumerate(jobs))
+    running = {}
+    status = [None] * len(jobs)
+    while waiting or running:
+        while waiting and len(running) < max(1, THREADS):
+            index, (command, log) = waiting.pop(0)
+            stream = open(log, "w")
+            running[index] = (subprocess.Popen(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT), stream)
+        for index, (process, stream) in list(running.items()):
+            if process.poll() is not None:
+                stream.close()
+                status[index] = process.returncode
+                del running[index]
+        time.sleep(1)
+    return status
+
+
+def simulation_job(bench, test, window, work):
     saif = os.path.abspath(os.path.join(work, f"{test}.saif"))
     log = os.path.join(work, f"{test}.sim.log")
     start, end = window
     command = [bench, f"+test={test}", f"+period_ns={PERIOD_NS}", "+verilator+rand+reset+2", "+verilator+seed+5",
                f"+saif_file={saif}", f"+saif_start_ps={start}", f"+saif_end_ps={end}"]
-    return subprocess.Popen(command, cwd=ROOT, stdout=open(log, "w"), stderr=subprocess.STDOUT), saif, log
+    return command, log, saif
 
 
-def check_simulation(process, log, window, test):
-    status = process.wait()
+def check_simulation(status, log, window, test):
     with open(log) as stream:
         text = stream.read()
     if status or "BENCH PASS" not in text:
@@ -198,14 +242,21 @@ def saif_scope(saif):
     raise Failure(f"{saif} holds no instance dut")
 
 
-def power(run_name, test, saif, settings, work):
+def power_job(test, saif, settings, work):
     script = os.path.join(work, f"{test}.power.tcl")
     with open(script, "w") as stream:
-        stream.write(POWER_SESSION.format(scope=saif_scope(saif), saif=saif, tiles=TILE_COUNT, **settings))
-    log = os.path.join(work, f"{test}.power.log")
-    run(["sta", "-no_init", "-no_splash", "-exit", script], log)
+        stream.write(POWER_SESSION.format(scope=saif_scope(saif), saif=saif, tiles=TILE_COUNT, sram=SRAM_MASTER,
+                                          **settings))
+    return ["sta", "-no_init", "-no_splash", "-exit", script], os.path.join(work, f"{test}.power.log")
+
+
+def read_power(run_name, status, log):
+    """Power by group and by part from one session, in mW."""
     with open(log) as stream:
         text = stream.read()
+    if status or "Error" in text:
+        tail = "\n    ".join(text.splitlines()[-8:])
+        raise Failure(f"the power session of the {run_name} run failed (log {log}):\n    {tail}")
     groups = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
@@ -215,11 +266,26 @@ def power(run_name, test, saif, settings, work):
     annotated = annotation_share(text)
     if annotated is None:
         raise Failure(f"no activity annotation report (log {log})")
+    parts = {name: float(value) * 1000 for name, value in re.findall(r"^PART (\S+) (\S+)$", text, re.M)}
+    expected = [f"tile_{tile}" for tile in range(TILE_COUNT)] + ["top", "sram"]
+    missing = [name for name in expected if name not in parts]
+    if missing or len(parts) != len(expected):
+        raise Failure(f"the power session gave parts {sorted(parts)}, expected {expected} (log {log})")
+    # The parts must add up to the report's total, or an instance was left out or counted twice.
+    # The instances' own figures come to about 0.02 mW more than the report's total, for a reason
+    # we have not traced, so the sum is held to 1%.
+    difference = sum(parts.values()) - groups["Total"]
+    if abs(difference) > GROUP_TOLERANCE * groups["Total"]:
+        raise Failure(f"the parts add up to {sum(parts.values()):.3f} mW, the report's total is "
+                      f"{groups['Total']:.3f} mW (log {log})")
     cells = groups["Total"] - groups["Macro"] - groups["Pad"]
+    tiles = [parts[f"tile_{tile}"] for tile in range(TILE_COUNT)]
     print(f"  {run_name}: standard cells {cells:.3f} mW (sequential {groups['Sequential']:.3f}, "
           f"combinational {groups['Combinational']:.3f}, clock {groups['Clock']:.3f}), "
+          f"tiles {min(tiles):.3f} to {max(tiles):.3f} mW, top {parts['top']:.3f} mW, "
+          f"SRAM model {parts['sram']:.3f} mW, parts {difference:+.3f} mW from the total, "
           f"{annotated:.1%} of pins annotated")
-    return cells, annotated
+    return {"cells": cells, "tiles": tiles, "top": parts["top"], "sram model": parts["sram"], "annotated": annotated}
 
 
 def annotation_share(text):
@@ -232,18 +298,151 @@ def annotation_share(text):
     return int(annotated.group(1)) / total
 
 
-def judge(figures):
-    full = figures["full load"]
-    problems = 0
-    print(f"PASS full load: standard cells {full:.3f} mW, with {SRAM_COUNT} SRAMs at {SRAM_MW} mW "
-          f"{full + SRAM_COUNT * SRAM_MW:.3f} mW")
+def gated_flops(path, module):
+    """Flops of a module whose clock pin traces back through buffers and inverters to a clock gate."""
+    drivers = {}
+    clock_nets = []
+    statement = ""
+    current = None
+    keywords = {"input", "output", "inout", "wire", "module", "endmodule", "reg", "supply0", "supply1"}
+    connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s(){},]+)\s*\)")
+    with open(path) as stream:
+        for line in stream:
+            header = re.match(r"\s*module\s+(\S+?)\s*\(", line)
+            if header:
+                current = header.group(1)
+                continue
+            if current != module:
+                continue
+            alias = re.match(r"\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;", line)
+            if alias:
+                drivers[alias.group(1)] = ("assign", alias.group(2))
+                continue
+            start = re.match(r"\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+            if not statement and not (start and start.group(1) not in keywords):
+                continue
+            statement += line
+            if not statement.rstrip().endswith(");"):
+                continue
+            cell, instance = statement.split()[:2]
+            pins = dict(connection.findall(statement))
+            statement = ""
+            if cell.startswith("ICG") and "GCLK" in pins:
+                drivers[pins["GCLK"]] = ("gate", None)
+            elif cell.startswith(("BUF", "INV", "HB")) and "Y" in pins:
+                drivers[pins["Y"]] = ("buffer", pins.get("A"))
+            elif "Y" in pins:
+                drivers[pins["Y"]] = ("logic", None)
+            if re.match(r"(ASYNC_DFF|DFF|DHL|DLL|SDF)", cell):
+                if "CLK" not in pins:
+                    raise Failure(f"{path}: flop {instance} has no CLK connection")
+                clock_nets.append(pins["CLK"])
+    if not clock_nets:
+        raise Failure(f"{path} holds no flops of module {module}")
+    gated = 0
+    for net in clock_nets:
+        for _ in range(64):
+            kind, source = drivers.get(net, (None, None))
+            if kind in ("buffer", "assign") and source:
+                net = source
+                continue
+            gated += kind == "gate"
+            break
+    return gated, len(clock_nets)
+
+
+def plant_ungated_flops(path, work):
+    """A copy of the netlist with every fifth flop moved onto the clock port, ahead of every gate."""
+    copy = os.path.join(work, "planted_" + os.path.basename(path))
+    flop = re.compile(r"\s+(ASYNC_DFF|DFF|DHL|DLL|SDF)\w*\s")
+    clock = re.compile(r"\.CLK\(\s*(\\\S+|[^\s(){},]+)\s*\)")
+    lines = []
+    statement = []
+    count = 0
+    with open(path) as stream:
+        for line in stream:
+            if not statement and not flop.match(line):
+                lines.append(line)
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(");"):
+                continue
+            text = "".join(statement)
+            statement = []
+            if count % 5 == 0:
+                text = clock.sub(".CLK(clk)", text, count=1)
+            count += 1
+            lines.append(text)
+    with open(copy, "w") as stream:
+        stream.writelines(lines)
+    return copy, (count + 4) // 5
+
+
+def corner_label():
+    """The corner that sign-off's power check takes, which must be the typical one that we read."""
+    path = os.path.join(ROOT, SIGNOFF_CONFIGURATION)
+    try:
+        with open(path, "rb") as stream:
+            settings = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"cannot read {path}: {error}")
+    if "power" not in settings:
+        raise Failure(f"{path} has no [power] table")
+    if "corner" in settings["power"]:
+        raise Failure(f"sign-off's power check takes corner {settings['power']['corner']}, and this script "
+                      "reads only the typical one")
+    if not os.path.exists(CORNER_LIBERTY):
+        raise Failure(f"missing Liberty {CORNER_LIBERTY}")
+    with open(CORNER_LIBERTY) as stream:
+        header = stream.read(20000)
+    voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", header)
+    temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", header)
+    if not voltage or not temperature:
+        raise Failure(f"no nominal voltage or temperature in {CORNER_LIBERTY}")
+    return f"TT, {float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
+
+
+def share(part, whole):
+    return part / whole if whole > 0 else float("inf")
+
+
+def judge(figures, gating):
+    names = [name for name, _ in RUNS]
+    sram = SRAM_COUNT * SRAM_MW
+    rows = [(f"tile {tile}", [figures[name]["tiles"][tile] for name in names]) for tile in range(TILE_COUNT)]
+    rows.append(("tile, mean of eight", [sum(figures[name]["tiles"]) / TILE_COUNT for name in names]))
+    rows.append(("top's own logic", [figures[name]["top"] for name in names]))
+    rows.append((f"SRAMs, {SRAM_COUNT} at {SRAM_MW} mW", [sram for _ in names]))
+    rows.append(("standard cells, block", [figures[name]["cells"] for name in names]))
+    rows.append(("whole block", [figures[name]["cells"] + sram for name in names]))
+    print(f"  {'part':24s} {'idle mW':>9s} {'line rate mW':>13s} {'full load mW':>13s} "
+          f"{'idle/full':>10s} {'line/full':>10s}")
+    for label, (idle, line_rate, full) in rows:
+        print(f"  {label:24s} {idle:9.3f} {line_rate:13.3f} {full:13.3f} "
+              f"{share(idle, full):10.1%} {share(line_rate, full):10.1%}")
+
+    full = figures["full load"]["cells"]
+    failed = []
+    print(f"PASS full load: standard cells {full:.3f} mW, whole block with the SRAMs {full + sram:.3f} mW")
     for name, limit in (("idle", IDLE_SHARE_LIMIT), ("line rate", LINE_RATE_SHARE_LIMIT)):
-        share = figures[name] / full if full > 0 else float("inf")
-        verdict = "PASS" if share <= limit else "FAIL"
-        problems += verdict == "FAIL"
-        print(f"{verdict} {name}: standard cells {figures[name]:.3f} mW, {share:.1%} of full load, at most {limit:.0%}"
-              f" (with SRAMs {figures[name] + SRAM_COUNT * SRAM_MW:.3f} mW)")
-    return problems
+        cells = figures[name]["cells"]
+        verdict = "PASS" if share(cells, full) <= limit else "FAIL"
+        if verdict == "FAIL":
+            failed.append(name)
+        print(f"{verdict} {name}: standard cells {cells:.3f} mW, {share(cells, full):.1%} of full load, "
+              f"at most {limit:.0%} (whole block with the SRAMs {cells + sram:.3f} mW, "
+              f"{share(cells + sram, full + sram):.1%})")
+
+    (tile_gated, tile_flops), (top_gated, top_flops) = gating
+    gated = TILE_COUNT * tile_gated + top_gated
+    flops = TILE_COUNT * tile_flops + top_flops
+    verdict = "PASS" if flops and gated / flops >= GATED_MINIMUM else "FAIL"
+    if verdict == "FAIL":
+        failed.append("clock gating")
+    print(f"{verdict} flops behind clock gates: block {share(gated, flops):.1%} ({gated} of {flops}), "
+          f"at least {GATED_MINIMUM:.0%}, each tile {share(tile_gated, tile_flops):.1%} ({tile_gated} of "
+          f"{tile_flops}), top {share(top_gated, top_flops):.1%} ({top_gated} of {top_flops})")
+    return failed
 
 
 def main():
@@ -260,49 +459,61 @@ def main():
     os.chdir(ROOT)
     work = arguments.work
     os.makedirs(work, exist_ok=True)
-    print("CHECK power at idle, line rate and full load, typical corner")
     try:
+        corner = corner_label()
+        print(f"CHECK power at idle, line rate and full load, by part, at the typical corner ({corner}) "
+              "that sign-off's power check takes")
         for path in (arguments.tile_spef, arguments.top_spef):
             if not os.path.exists(path):
                 raise Failure(f"{path} does not exist")
         tile = netlist_of(arguments.tile, os.path.join(work, "netlists"))
         top = netlist_of(arguments.top, os.path.join(work, "netlists"))
-        bench = build_bench([tile, top], work)
+        gating_tile = tile
         runs = RUNS
         if arguments.self_test:
             runs = [(name, "full_load") for name, _ in RUNS]
             print("SELF-TEST the full-load run stands in for idle and line rate")
-        windows = {test: steady_window(test) for _, test in runs}
-        started = {test: simulate(bench, test, windows[test], work) for test in dict.fromkeys(t for _, t in runs)}
-        settings = {"tile": tile, "top": top, "tile_spef": arguments.tile_spef, "top_spef": arguments.top_spef,
-                    "tree": 0 if arguments.ideal else 1}
-        figures = {}
-        results = {}
-        for test, (process, saif, log) in started.items():
-            check_simulation(process, log, windows[test], test)
+            gating_tile, moved = plant_ungated_flops(tile, work)
+            print(f"SELF-TEST {moved} of the tile's flops moved onto the ungated clock in {gating_tile}")
+        gating = (gated_flops(gating_tile, "nne_tile"), gated_flops(top, "lualaba_nne"))
+        bench = build_bench([tile, top], work)
+        tests = list(dict.fromkeys(test for _, test in runs))
+        windows = {test: steady_window(test) for test in tests}
+        jobs = {test: simulation_job(bench, test, windows[test], work) for test in tests}
+        status = run_parallel([jobs[test][:2] for test in tests])
+        for test, code in zip(tests, status):
+            check_simulation(code, jobs[test][1], windows[test], test)
             start, end = windows[test]
             print(f"  {test}: bench passed on the netlist, activity over {start / 1000:.1f} to {end / 1000:.1f} ns")
+        settings = {"tile": tile, "top": top, "tile_spef": arguments.tile_spef, "top_spef": arguments.top_spef,
+                    "tree": 0 if arguments.ideal else 1}
+        sessions = {test: power_job(test, jobs[test][2], settings, work) for test in tests}
+        status = dict(zip(tests, run_parallel([sessions[test] for test in tests])))
+        results = {}
+        figures = {}
         for name, test in runs:
             if test not in results:
-                results[test] = power(name, test, started[test][1], settings, work)
-            cells, annotated = results[test]
-            if annotated < ACTIVITY_MINIMUM:
-                raise Failure(f"only {annotated:.1%} of pins have activity from the {test} run")
-            figures[name] = cells
-        problems = judge(figures)
+                results[test] = read_power(name, status[test], sessions[test][1])
+            if results[test]["annotated"] < ACTIVITY_MINIMUM:
+                raise Failure(f"only {results[test]['annotated']:.1%} of pins have activity from the {test} run")
+            figures[name] = results[test]
+        failed = judge(figures, gating)
     except Failure as error:
         print(f"FAIL power targets could not run: {error}")
         return 1
     if arguments.ideal:
         print("NOTE clocks taken as ideal, so a level without a tree has no tree power here")
-    print("NOTE estimates at the typical corner, without the SRAMs' own model, which is abstract and "
-          f"typical-only: {SRAM_MW} mW stands for each SRAM")
+    print("NOTE the bounds apply to the block's standard cells, and the parts' shares are for comparison")
+    print(f"NOTE estimates at the typical corner. The SRAM model gave {figures['full load']['sram model']:.3f} mW "
+          f"for both at full load, which is left out because the model is abstract and typical-only, and "
+          f"{SRAM_MW} mW stands for each SRAM")
     if arguments.self_test:
-        caught = problems > 0
-        print(f"SELF-TEST {'passed' if caught else 'FAILED'}: the planted idle and line-rate runs were {'caught' if caught else 'missed'}")
-        return 0 if caught else 1
-    print(f"CHECK power targets: {'all pass' if not problems else f'{problems} failed'}")
-    return 1 if problems else 0
+        missed = [name for name in ("idle", "line rate", "clock gating") if name not in failed]
+        print(f"SELF-TEST {'FAILED' if missed else 'passed'}: the planted idle and line-rate runs and the "
+              f"ungated flops were {'caught' if not missed else 'missed: ' + ', '.join(missed)}")
+        return 1 if missed else 0
+    print(f"CHECK power targets: {'all pass' if not failed else f'{len(failed)} failed'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

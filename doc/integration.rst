@@ -1,0 +1,315 @@
+Lualaba-NNE integration notes
+=============================
+
+Lualaba-NNE is one hard macro per 26.5625 GBd lane, so a 400G-LR8 module DSP places eight of
+them. Each one takes 32 samples a cycle on its west edge from timing recovery, sends 32
+decisions a cycle on its east edge to the FEC gearbox, and is configured over AXI4-Lite on
+its south edge. These notes give what the team that places the macro needs: the outline and
+pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views and the known
+limits. The function and registers are in the Lualaba-NNE specification and the interface
+specification.
+
+The block is not signed off yet. The figures below come from the latest whole sign-off runs of
+both levels (runs/tile_route_3.rst and runs/top_route_6.rst), and the limits that are still open
+are listed at the end.
+
+Outline
+-------
+
+The die outline changes once more with the tile's height, so its figures stand here as
+placeholders, and the rest of this document writes them as W and H.
+
+TODO: fill in W, H and the tile height T from the final database, whose floorplan log prints
+"Die W x H um, tiles 49.680 x T um".
+
+======================== ==========================================================
+item                     value
+======================== ==========================================================
+die                      W x H um, origin at the south-west corner
+core                     2.16 um inside the die on every side
+tiles                    eight of 49.68 x T um at a pitch of 54.0 um, ``u_tile_t`` at
+                         x = 12.528 + 54t um, y = 50.22 um, orientation R0
+SRAMs                    16.72 x 42.0 um, flush with the south core edge at y = 2.16 um,
+                         ``u_sram_0`` at x = 110.16 um (MY), ``u_sram_1`` at x = 326.16 um (R0)
+keep-out                 25 x 25 um in the north-east corner, from (W - 25, H - 25)
+======================== ==========================================================
+
+The tiles stand in one row over a 48.06 um strip that holds the top's logic and both SRAMs,
+and the north edge has no pins.
+
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
+supply pins are the M9 straps described under supplies. The positions below are those of the
+routed top in runs/top_route_6.rst. The west and east pins are spread evenly over their span,
+so their pitch follows H, and the LEF of the final database is the reference.
+
+======= ====================================== ===== ======= ===================================
+edge    ports                                  layer pins    place
+======= ====================================== ===== ======= ===================================
+west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to H - 2.16 um,
+        ``s_axis_smp_tdata[0]`` to ``[255]``                 ``tvalid`` southmost, then
+                                                             ``tdata`` in bit order, at a pitch
+                                                             of (H - 4.32) / 257 um
+east    ``m_axis_dec_tvalid``,                 M4    65      from y = 2.16 um to the keep-out's
+        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at H - 25 um, in the
+                                                             same order, at a pitch of
+                                                             (H - 27.16) / 65 um
+south   ``clk``, ``rst_n``, ``cfg_rst_n``,     M5    120     between the SRAMs' halos,
+        ``test_mode``, ``scan_en``,                          x = 128.9 to 241.5 um
+        ``cfg_clk_out``, ``s_axil_*``
+south   ``scan_in[15:0]``, ``scan_out[15:0]``  M5    32      under their tiles, chain pair 2t
+                                                             and 2t+1 at x = 34.6 + 54t to
+                                                             35.0 + 54t um
+south   ``scan_in[17:16]``                     M5    2       at the south-west corner,
+                                                             x = 0.73 and 0.83 um
+south   ``scan_out[17:16]``                    M5    2       x = 236.22 and 236.32 um
+======= ====================================== ===== ======= ===================================
+
+The west and east pins are 0.096 um long and 0.024 um wide, and the south pins 0.024 um wide
+and 0.084 um long. South pins stand at least two M5 tracks (0.096 um) apart. The single pins of
+the south group sit as follows.
+
+=============== ===========
+pin             x (um)
+=============== ===========
+``clk``         128.892
+``scan_en``     129.948
+``test_mode``   130.044
+``cfg_rst_n``   236.412
+``rst_n``       240.348
+``cfg_clk_out`` 241.500
+=============== ===========
+
+Keep-out
+--------
+
+The 25 x 25 um square in the north-east corner holds the module's process and temperature
+monitor, which the chip places there. The block's database obstructs the square on every layer
+from M1 to M9 and places no cell in it, since its rows end at the keep-out's west edge and a
+placement blockage covers it. Our own check on the routed top finds no cell and no signal wire
+in it. The two easternmost M9 straps stop 1 um below it, and the decision pins end at its south
+edge. The monitor's own wiring must reach it across the die's north or east edge, because the
+block's straps and mesh run up to the square on its other two sides, and the block's abstract
+must leave the square open (see the known limits).
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. The top's grid has M1 and M2 rails, M5 straps
+every 5.4 um, an M8 mesh every 21.6 um, and the M9 straps, which are the supply pins. Each
+tile carries its own grid up to M6, which the top reaches with M7 straps over the tiles. Over
+the strip, where each SRAM draws its 4 mW in a small area, a second pair of M8 straps and each
+SRAM's own M5 straps at half pitch shorten the feed.
+
+========== ======= ======= ============================== ===============================
+net        layer   count   place                          extent
+========== ======= ======= ============================== ===============================
+VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to H - 2.151 um,
+                           x = 6.76 + 21.6k um, k = 0     the last one to the keep-out
+                           to 21
+VDD        M9      22      1.6 um wide, 3.2 um east of    as VSS
+                           each VSS strap
+========== ======= ======= ============================== ===============================
+
+The block is fed from bumps over its M9 straps, 16 um pads on every other strap of each rail.
+A rail's bumps stand 43.2 um apart across the die and 50 um apart along the straps, centred on
+the die's mid-height, and the two rails are offset by half of that both ways, so no point of
+the core is more than about 35 um from a bump of either rail. A pad must lie on the die, on
+its strap and clear of the keep-out.
+
+====== ================================== ===================================
+rail   pad centres, x                     pad centres, y
+====== ================================== ===================================
+VDD    32.36 + 43.2j um, j = 0 to 10      H/2 - 75, H/2 - 25, H/2 + 25 and
+                                          H/2 + 75 um
+VSS    50.76 + 43.2j um, j = 0 to 9       H/2 + 50k um, k = -2 to 2
+====== ================================== ===================================
+
+On the routed top of runs/top_route_6.rst this gives 44 VDD and 50 VSS bumps.
+``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
+strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
+bump map must keep these places, or the drop must be analysed again on the new ones.
+
+The static drop is at most 3% of the supply on each rail. Since the drops of the two levels
+add, the budget is split between them as follows.
+
+=========== ========= ====================================== =========================
+level       share     feed                                   result
+=========== ========= ====================================== =========================
+tile        1.0%      its M6 supply pins                     0.26% (1.85 mV)
+top         2.0%      the bump points on M9                  1.55% on VDD, 1.73% on VSS
+=========== ========= ====================================== =========================
+
+The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
+each SRAM, and treats the bump points as ideal supplies. Any drop in the bumps, the package
+and the board comes on top of these figures.
+
+Clocks
+------
+
+=============== ======= =================================================================
+clock           source  function
+=============== ======= =================================================================
+``clk``         port    core clock, 1.0 GHz in functional mode and 200 MHz in scan shift
+``cfg_clk``     inside  AXI4-Lite clock, ``clk`` divided by two at the clock mux, 500 MHz
+``cfg_clk_out`` port    ``cfg_clk`` forwarded to the AXI4-Lite master
+=============== ======= =================================================================
+
+``cfg_clk`` is ``clk`` gated on every other cycle by an ICG cell, so it is high during the
+first half of every second ``clk`` cycle and rises with every other rising edge of ``clk``.
+``cfg_clk_out`` leaves that gate's output on the south edge, and the AXI4-Lite master must
+clock its side of the interface with it, or with a clock of the same phase. The AXI4-Lite
+budgets are counted against ``cfg_clk``. Both domains share one clock tree, so no synchronizer
+sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`` itself, so
+``cfg_clk_out`` then follows ``clk``. While both resets are asserted the divider is held and
+``cfg_clk_out`` stays low.
+
+The clock is taken as driven by an x8 buffer of the module's clock distribution
+(``BUFx8_ASAP7_75t_L``). The top's registers are some 700 ps behind the ``clk`` pin at SS. The
+port budgets count from the mean clock arrival at the registers that the ports feed or are fed
+by, and the Liberty views, written with the tree in place, carry that latency in their arcs.
+Timing uses 30 ps setup and 10 ps hold uncertainty and 5% derate on cells and nets, with 10% on
+the SRAMs.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each goes through a synchronizer on ``clk``
+and two more flops before it acts. Only the synchronizers clear at once, and every other
+register resets on clock edges, so ``clk`` must run while a reset is asserted. A reset first
+acts at the third ``clk`` edge after its pin falls and last at the fourth edge after it rises,
+and the AXI4-Lite side's reset lasts one edge longer. The benches assert each reset for two to
+eight ``clk`` cycles.
+
+=============== =========================================================================
+reset alone     what it does
+=============== =========================================================================
+``rst_n``       clears the sample pipeline, the commit token, the loader, the SRAM engine
+                and the decision feedback, and drops the words in flight and those that
+                arrive during it. AXI4-Lite accesses to the SRAMs and LOAD get SLVERR,
+                while STATUS and ID stay readable. The AXI4-Lite side keeps running.
+``cfg_rst_n``   clears the AXI4-Lite slave, and its ready and valid outputs fall as soon as
+                the pin falls. The samples keep flowing and decisions keep coming, and a
+                load that is running completes.
+both together   as both of the above, and it also clears the STATUS fields and stops
+                ``cfg_clk_out``. This is how power-up is recognized.
+=============== =========================================================================
+
+Neither reset touches the SRAM contents or the coefficients in the tiles. After power-up the
+block drops every sample word until the first profile is committed, so software writes both
+SRAMs and issues a LOAD before traffic counts. What each reset does to the accesses around it
+is in the interface specification.
+
+Port budgets
+------------
+
+Budgets are the share of the period that the logic outside the block takes, as input or output
+delay from the mean clock arrival at the block's registers. Every input is taken as driven by
+an x4 buffer (``BUFx4_ASAP7_75t_L``) and every output as loaded with 4 fF.
+
+=============================== ======== =========== ========== ==========
+ports                           mode     clock       input      output
+=============================== ======== =========== ========== ==========
+``s_axis_smp_*``                func     ``clk``     400 ps
+``m_axis_dec_*``                func     ``clk``                500 ps
+``s_axil_*``                    func     ``cfg_clk`` 1.1 ns     1.1 ns
+``scan_en``, ``scan_in[*]``,    func     ``clk``     200 ps     200 ps
+``scan_out[*]``
+every other port                shift    ``clk``     2.0 ns     2.0 ns
+=============================== ======== =========== ========== ==========
+
+All minimum delays are 0 ps. The resets are asynchronous, so they have no budget against a
+clock. Instead each must reach both flops of its synchronizer within 500 ps of its pin, in
+both modes, and their release is not checked for hold. In functional mode ``scan_en`` and
+``test_mode`` are held low, and the scan ports are timed on ``clk`` only so that the chains get
+hold repair. The constraints are ``constraints/lualaba_nne.func.sdc`` and
+``constraints/lualaba_nne.shift.sdc``.
+
+Scan
+----
+
+The block has 18 scan chains of mux-D flops, stitched by location after placement. Each tile
+has two, on ``scan_in[2t+1:2t]`` and ``scan_out[2t+1:2t]``, and the top's own flops form the
+last two.
+
+=============== ============================= ============
+chains          flops                         length
+=============== ============================= ============
+0 to 15         two in each tile              1,579 each
+16 and 17       the top's own                 590 each
+all 18                                        26,444
+=============== ============================= ============
+
+The six synchronizer flops are left out of the chains. In shift ``scan_en`` and ``test_mode``
+are both high and ``clk`` runs at 200 MHz. ``scan_en`` selects every flop's scan input and is
+also the test enable of every clock gate, so all gates are open. ``test_mode`` puts ``clk`` on
+the AXI4-Lite registers. The scan flops have only an inverted output, so every link inverts,
+and a chain's output is its input after L shifts, inverted when L is odd. So the tile chains
+invert and the top's two do not. ``make scan-shift`` shifts a pattern through every chain on
+the final netlists and finds these lengths.
+
+Views
+-----
+
+``make signoff`` builds both levels from a clean checkout, and the tile's LEF and Liberty with
+them. The top's LEF and Liberty are to come from the same views stage of the flow,
+``make -f flow/Makefile BLOCK=lualaba_nne views``, which has not run at the top yet (see the
+known limits).
+
+The tile's files are under ``build/nne_tile`` and the top's under ``build/lualaba_nne``, with
+the constraints in ``constraints``.
+
+================= ============================================ =====================================
+view              file, with NAME for ``nne_tile`` or          corners
+                  ``lualaba_nne``
+================= ============================================ =====================================
+GDS               ``6_final.gds``
+LEF               ``views/NAME.lef``
+Liberty           ``views/NAME_SS.lib``, ``views/NAME_FF.lib`` SS and FF, with TT beside them
+netlist           ``6_final.v``, and with the supply pins
+                  ``signoff_full/layout/final.pg.v``
+SPEF              ``signoff_full/parasitics/SS.spef`` and      SS with maximum RC, FF with minimum
+                  ``FF.spef``                                  RC
+SDC               ``NAME.func.sdc``, ``NAME.shift.sdc``        one file per mode
+================= ============================================ =====================================
+
+=========== ============================ ======================================
+corner      conditions                   use
+=========== ============================ ======================================
+SS          0.63 V, 100 C, maximum RC    setup, slew and capacitance
+FF          0.77 V, 0 C, minimum RC      hold
+TT          0.70 V, 25 C                 power and static IR drop
+=========== ============================ ======================================
+
+The tile's GDS holds its own cells, and the top's GDS refers to the tile's and to the kit's
+cells. ``fakeram_256x64`` has no layout in the kit, so its cell is empty in the GDS. The SDC
+files read the sign-off installation's ``sdc.tcl`` for the mean clock arrival from which the
+budgets count, so a tool without it needs that arrival written in as a figure.
+
+Known limits
+------------
+
+* The top's hold misses by 1.7 ps at FF, in both modes, on one scan link from
+  ``u_ingress.g_current[0].group[0]`` into ``u_feedback.g_bank[0].slice[1]`` (two endpoints).
+  Every setup path and every other hold path meets.
+* Two pins have slow edges at SS, ``place4293/A`` at 396 ps and ``_7740_/A`` at 331 ps against
+  320 ps, and the first also at TT and FF. Both need a repair on the routed database that the
+  top's ECO, which only swaps thresholds, cannot make.
+* Flat timing across both levels misses hold by 8.1 ps at SS from tile 0 into the feedback bank
+  and by 6.1 ps at FF into tile 5's configuration inputs. The tile views leave out the derates,
+  so timing on the views passes where the flat analysis does not.
+* Two mutants survive that no port shows, one in the tile (the ``!reset`` term of
+  ``hidden_valid_copy``) and one at the top (``output_valid`` of tile 6 stuck at 1, masked by the
+  AND of all eight tiles). The model's tile departs from the specification in three cases that
+  the top never produces (runs/verification.rst).
+* ``fakeram_256x64`` is an abstract, typical-only model. Its timing at SS and FF is the typical
+  figure with twice the derate, and its power is taken as 4 mW, so every SRAM figure here is an
+  estimate.
+* ASAP7 has one set of extraction rules, so the SS and FF SPEF files hold the same extraction.
+* The views stage has not run at the top, and as it stands it cannot serve the top. It writes
+  a TT view besides SS and FF, while the top's settings give the tile's Liberty at SS and FF
+  only, so it stops at TT. Its LEF obstructs the whole die on every layer and opens only a
+  0.5 um strip along the south edge on M5, which suits the tile. The top's LEF must also leave
+  the west and east M4 pins, the M9 supply pins and the keep-out open.
