@@ -72,7 +72,7 @@ $(eval $(call stage,global_place,$(BUILD)/2_scan.odb $(SESSION) $(SDC_FILES) flo
 $(eval $(call stage,place,$(BUILD)/3_global.odb $(SESSION) $(SDC_FILES) flow/common/place.tcl,\
   $(BUILD)/3_place.odb,$(OPENROAD) flow/common/place.tcl))
 
-$(eval $(call stage,cts,$(BUILD)/3_place.odb $(SESSION) $(SDC_FILES) flow/common/clock.tcl flow/$(BLOCK)/clock.tcl,\
+$(eval $(call stage,cts,$(BUILD)/3_place.odb $(SESSION) $(SDC_FILES) flow/common/clock.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/margins.tcl),\
   $(BUILD)/4_cts.odb,$(OPENROAD) flow/$(BLOCK)/clock.tcl))
 
 # A level with stages of its own after the clock tree defines them in its stages.mk.

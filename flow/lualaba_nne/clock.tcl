@@ -477,6 +477,7 @@ foreach pin $macro_clocks {
 }
 
 repair_timing -setup -repair_tns 100 -setup_margin 10
+source flow/lualaba_nne/margins.tcl
 # The scan links take about 2,400 hold buffers here, near the default limit of a fifth of
 # the cells.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

@@ -51,6 +51,8 @@ if {$check eq "setup"} {
   report_stage 5_route
 } else {
   foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
+  source /opt/signoff/sdc.tcl
+  source flow/lualaba_nne/margins.tcl
 }
 
 # Met timing leaves the routed database as it is.

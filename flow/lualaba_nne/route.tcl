@@ -18,22 +18,8 @@ report_stage 5_global
 # room for the detailed routes and for the ECO's swaps to slower thresholds.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
-# After routing, sign-off read the sample inputs' hold up to 8 ps short in func and 11 ps in shift,
-# which the flow does not time, so the flow asks 20 ps more of them.
 source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {s_axis_smp_tdata[*] s_axis_smp_tvalid}]
-# Shift times the AXI4-Lite outputs from clk's mean arrival, not cfg_clk's, and sign-off read
-# their hold up to 13 ps short there. The flow asks 40 ps more of them in func.
-set_output_delay {*}[at_mean_arrival cfg_clk] -min -40 [get_ports -filter "direction == output" s_axil_*]
-# The SRAMs' inputs missed hold by up to 6 ps at sign-off, on paths whose drivers no threshold
-# swap can slow, so their hold repair keeps 20 ps more than the rest.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set_clock_uncertainty -hold 30 [get_pins [$inst getName]/clk]
-}
-# The tiles' views leave out sign-off's 5% derates, and flat timing read hold into a tile 11 ps
-# short at FF where the views met it. Paths into the tiles keep 15 ps more.
-set_clock_uncertainty -hold 25 [get_pins u_tile_*/clk]
+source flow/lualaba_nne/margins.tcl
 # With a 5 ps margin, six scan links still missed hold by up to 8 ps once routed.
 repair_timing -hold -hold_margin 15
 global_route -start_incremental

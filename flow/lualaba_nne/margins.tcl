@@ -1,0 +1,22 @@
+# Hold margins of the top's flow, on top of the sign-off constraints
+
+# Sign-off read the sample inputs' hold up to 8 ps short in func and 11 ps in shift, which the
+# flow does not time.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {s_axis_smp_tdata[*] s_axis_smp_tvalid}]
+
+# Shift times the AXI4-Lite outputs from clk's mean arrival, not cfg_clk's, and sign-off read
+# their hold up to 13 ps short there.
+set_output_delay {*}[at_mean_arrival cfg_clk] -min -40 [get_ports -filter "direction == output" s_axil_*]
+
+# The SRAMs' inputs missed hold by up to 6 ps at sign-off, on paths whose drivers no threshold
+# swap can slow.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set_clock_uncertainty -hold 30 [get_pins [$inst getName]/clk]
+}
+
+# The tiles' views carry none of the 5% derates inside the tile, since write_timing_model
+# ignores them. Flat timing read hold up to 55 ps worse than the views out of the tiles and
+# 46 ps worse into them at SS, and 27 and 26 ps at FF. Both margins scale with the corner.
+set_timing_derate -early 0.85 -cell_delay [get_lib_cells */nne_tile]
+set_timing_derate -early 1.20 -cell_check [get_lib_cells */nne_tile]
