@@ -16,22 +16,18 @@ are listed at the end.
 Outline
 -------
 
-The die outline changes once more with the tile's height, so its figures stand here as
-placeholders, and the rest of this document writes them as W and H.
-
-TODO: fill in W, H and the tile height T from the final database, whose floorplan log prints
-"Die W x H um, tiles 49.680 x T um".
+The outline is frozen at 472.608 x 231.660 um (109,484 um2), with tiles of 49.68 x 179.28 um.
 
 ======================== ==========================================================
 item                     value
 ======================== ==========================================================
-die                      W x H um, origin at the south-west corner
+die                      472.608 x 231.660 um, origin at the south-west corner
 core                     2.16 um inside the die on every side
-tiles                    eight of 49.68 x T um at a pitch of 54.0 um, ``u_tile_t`` at
+tiles                    eight of 49.68 x 179.28 um at a pitch of 54.0 um, ``u_tile_t`` at
                          x = 12.528 + 54t um, y = 50.22 um, orientation R0
 SRAMs                    16.72 x 42.0 um, flush with the south core edge at y = 2.16 um,
                          ``u_sram_0`` at x = 110.16 um (MY), ``u_sram_1`` at x = 326.16 um (R0)
-keep-out                 25 x 25 um in the north-east corner, from (W - 25, H - 25)
+keep-out                 25 x 25 um in the north-east corner, from (447.608, 206.660)
 ======================== ==========================================================
 
 The tiles stand in one row over a 48.06 um strip that holds the top's logic and both SRAMs,
@@ -43,19 +39,19 @@ Pins
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
 routed top in runs/top_route_6.rst. The west and east pins are spread evenly over their span,
-so their pitch follows H, and the LEF of the final database is the reference.
+and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
 edge    ports                                  layer pins    place
 ======= ====================================== ===== ======= ===================================
-west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to H - 2.16 um,
+west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to 229.50 um,
         ``s_axis_smp_tdata[0]`` to ``[255]``                 ``tvalid`` southmost, then
                                                              ``tdata`` in bit order, at a pitch
-                                                             of (H - 4.32) / 257 um
+                                                             of 0.885 um
 east    ``m_axis_dec_tvalid``,                 M4    65      from y = 2.16 um to the keep-out's
-        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at H - 25 um, in the
+        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at 206.66 um, in the
                                                              same order, at a pitch of
-                                                             (H - 27.16) / 65 um
+                                                             3.146 um
 south   ``clk``, ``rst_n``, ``cfg_rst_n``,     M5    120     between the SRAMs' halos,
         ``test_mode``, ``scan_en``,                          x = 128.9 to 241.5 um
         ``cfg_clk_out``, ``s_axil_*``
@@ -106,7 +102,7 @@ SRAM's own M5 straps at half pitch shorten the feed.
 ========== ======= ======= ============================== ===============================
 net        layer   count   place                          extent
 ========== ======= ======= ============================== ===============================
-VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to H - 2.151 um,
+VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to 229.509 um,
                            x = 6.76 + 21.6k um, k = 0     the last one to the keep-out
                            to 21
 VDD        M9      22      1.6 um wide, 3.2 um east of    as VSS
@@ -122,9 +118,8 @@ its strap and clear of the keep-out.
 ====== ================================== ===================================
 rail   pad centres, x                     pad centres, y
 ====== ================================== ===================================
-VDD    32.36 + 43.2j um, j = 0 to 10      H/2 - 75, H/2 - 25, H/2 + 25 and
-                                          H/2 + 75 um
-VSS    50.76 + 43.2j um, j = 0 to 9       H/2 + 50k um, k = -2 to 2
+VDD    32.36 + 43.2j um, j = 0 to 10      40.83, 90.83, 140.83 and 190.83 um
+VSS    50.76 + 43.2j um, j = 0 to 9       15.83 + 50k um, k = 0 to 4
 ====== ================================== ===================================
 
 On the routed top of runs/top_route_6.rst this gives 44 VDD and 50 VSS bumps.
