@@ -1,4 +1,4 @@
-"""Floorplan checks of a placed block against the flow's settings, run with openroad -python."""
+"""Floorplan checks of a placed or routed block against the flow's settings, run with openroad -python."""
 
 import argparse
 import fnmatch
@@ -14,8 +14,9 @@ except ImportError:
     # Plain Python has no database access: run again inside OpenROAD.
     os.execvp("openroad", ["openroad", "-python", os.path.abspath(__file__)] + sys.argv[1:])
 
-# Routed utilization bound of the specification's Sizes section, which placement must stay under
-UTILIZATION_LIMIT = 0.58
+# The specification's Sizes section judges the routed tile at 58%, and the tile's outline puts it
+# between 57% and 58%. A placed database or the top can only be held under the ceiling.
+UTILIZATION_BAND = (0.57, 0.58)
 # Die proportions, twice as wide as tall give or take 10%
 ASPECT_RANGE = (1.8, 2.2)
 TILE_GAP_LIMIT_UM = 12.0
@@ -207,7 +208,12 @@ def source_through_buffers(net):
     return None
 
 
-def check_utilization(layout, report):
+def is_routed(layout):
+    return any(net.getWire() is not None for net in layout.block.getNets() if not net.isSpecial())
+
+
+def utilization(layout):
+    """Cell area, taps included, as a share of the core that macros and hard blockages leave free."""
     cell_area = 0
     macro_area = 0
     for inst in layout.block.getInsts():
@@ -217,12 +223,29 @@ def check_utilization(layout, report):
         elif not master.isFiller():
             cell_area += area(inst.getBBox())
     blocked = sum(area(b.getBBox()) for b in layout.block.getBlockages() if not b.isSoft())
-    core = area(layout.core)
-    free = core - macro_area - blocked
+    free = area(layout.core) - macro_area - blocked
+    return cell_area, free
+
+
+def check_utilization(layout, report, routed=None):
+    if routed is None:
+        routed = is_routed(layout)
+    cell_area, free = utilization(layout)
     share = cell_area / free if free > 0 else 1.0
-    problems = [] if share <= UTILIZATION_LIMIT else [f"{share:.1%} of the free core is cells, above {UTILIZATION_LIMIT:.0%}"]
-    report.result("utilization", problems,
-                  f"{share:.1%} of {layout.um(layout.um(free)):.0f} um2 free core (cells {layout.um(layout.um(cell_area)):.0f} um2)")
+    low, high = UTILIZATION_BAND
+    band = layout.block.getName() == "nne_tile" and routed
+    stage = "routed" if routed else "placed"
+    figure = (f"{stage} utilization {share:.1%} (cells and taps {layout.um(layout.um(cell_area)):.0f} um2 "
+              f"of {layout.um(layout.um(free)):.0f} um2 free core)")
+    if band:
+        rule = f"judged against the routed tile's band of {low:.0%} to {high:.0%}"
+        problems = [] if low <= share <= high else [
+            f"{figure} is {'below' if share < low else 'above'} the routed tile's band of {low:.0%} to {high:.0%}"]
+    else:
+        where = "the top" if layout.block.getName() == "lualaba_nne" else "a placed tile"
+        rule = f"judged against the {high:.0%} ceiling alone, since the band holds for the routed tile, not {where}"
+        problems = [] if share <= high else [f"{figure} is above the {high:.0%} ceiling"]
+    report.result("utilization", problems, f"{figure}, {rule}")
 
 
 def check_outline(layout, report, settings):
@@ -543,7 +566,7 @@ def check_scan(layout, report, settings):
                   + (", tile chains on scan bits 0 to 15" if block.getName() == "lualaba_nne" else ""))
 
 
-def check(block_name, path):
+def check(block_name, path, routed=None):
     settings = read_settings(block_name)
     report = Report()
     print(f"CHECK {block_name} in {path}")
@@ -563,7 +586,7 @@ def check(block_name, path):
         check_pins(layout, report, settings, keepout)
 
     steps = [top_floorplan] if block_name == "lualaba_nne" else [lambda: check_pins(layout, report, settings, None)]
-    steps += [lambda: check_utilization(layout, report), lambda: check_layers(layout, report, settings),
+    steps += [lambda: check_utilization(layout, report, routed), lambda: check_layers(layout, report, settings),
               lambda: check_scan(layout, report, settings)]
     for step in steps:
         try:
@@ -597,27 +620,63 @@ def make_bad_copy(block_name, path, out):
     odb.write_db(layout.db, out)
 
 
+def make_core_copy(path, out, share):
+    """A scratch copy of a tile whose core is cut or stretched north so that its utilization is share."""
+    layout = Layout(path)
+    cell_area, free = utilization(layout)
+    core = layout.core
+    width = core.xMax() - core.xMin()
+    height = (cell_area / share + area(core) - free) / width
+    layout.block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMin() + int(round(height))))
+    odb.write_db(layout.db, out)
+    return layout.um(int(round(height)))
+
+
+def self_test(blocks, database):
+    """Spoiled scratch copies, each of which one check must fail, and a tile copy in the band that must pass."""
+    outcomes = []
+    with tempfile.TemporaryDirectory() as folder:
+        for block in blocks:
+            path = database or f"build/{block}/3_place.odb"
+            scratch = os.path.join(folder, f"{block}_spoiled.odb")
+            make_bad_copy(block, path, scratch)
+            expected = "keep-out" if block == "lualaba_nne" else "pin sides"
+            caught = expected in check(block, scratch).failed
+            outcomes.append(caught)
+            print(f"SELF-TEST {'passed' if caught else 'FAILED'}: the {expected} check "
+                  f"{'caught' if caught else 'missed'} the spoiled copy")
+            if block != "nne_tile":
+                continue
+            routed = is_routed(Layout(path))
+            if not routed:
+                print(f"SELF-TEST {path} is placed, so its copies are judged as routed tiles")
+            low, high = UTILIZATION_BAND
+            for share, fails in ((low - 0.005, True), (high + 0.005, True), ((low + high) / 2, False)):
+                scratch = os.path.join(folder, f"{block}_{share:.3f}.odb")
+                height = make_core_copy(path, scratch, share)
+                print(f"SELF-TEST core of a scratch copy set {height:.2f} um high for {share:.1%} utilization, {scratch}")
+                failed = "utilization" in check(block, scratch, routed=True).failed
+                met = failed == fails
+                outcomes.append(met)
+                side = "below" if share < low else "above" if share > high else "inside"
+                print(f"SELF-TEST {'passed' if met else 'FAILED'}: the utilization check "
+                      f"{'failed' if failed else 'passed'} the copy {side} the band")
+    return all(outcomes)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan checks of placed blocks")
     parser.add_argument("block", nargs="?", choices=sorted(PIN_SIDES), help="default: both levels")
     parser.add_argument("database", nargs="?", help="default: build/BLOCK/3_place.odb")
     parser.add_argument("--self-test", action="store_true",
-                        help="check a spoiled scratch copy of the top's database, which must fail")
+                        help="check spoiled scratch copies of each level's database, which must fail")
     arguments = parser.parse_args()
-    if arguments.self_test:
-        block = arguments.block or "lualaba_nne"
-        path = arguments.database or f"build/{block}/3_place.odb"
-        with tempfile.TemporaryDirectory() as folder:
-            scratch = os.path.join(folder, f"{block}_spoiled.odb")
-            make_bad_copy(block, path, scratch)
-            report = check(block, scratch)
-        expected = "keep-out" if block == "lualaba_nne" else "pin sides"
-        caught = expected in report.failed
-        print(f"SELF-TEST {'passed' if caught else 'FAILED'}: the {expected} check "
-              f"{'caught' if caught else 'missed'} the spoiled copy")
-        sys.stdout.flush()
-        os._exit(0 if caught else 1)
     blocks = [arguments.block] if arguments.block else ["nne_tile", "lualaba_nne"]
+    if arguments.self_test:
+        passed = self_test(blocks, arguments.database)
+        print(f"SELF-TEST {'passed: every spoiled copy was caught' if passed else 'FAILED: a spoiled copy was missed'}")
+        sys.stdout.flush()
+        os._exit(0 if passed else 1)
     failures = 0
     for block in blocks:
         path = arguments.database or f"build/{block}/3_place.odb"

@@ -5,9 +5,10 @@ FLAT_TIMING_ARGS ?=
 SCAN_SHIFT_ARGS ?=
 TARGETS_ARGS ?=
 POWER_TARGETS_ARGS ?=
+HOLD_BUFFERS_ARGS ?=
 
 .PHONY: flat-timing flat-timing-self-test scan-shift scan-shift-self-test \
-        targets targets-self-test power-targets power-targets-self-test
+        targets targets-self-test power-targets power-targets-self-test hold-buffers
 
 flat-timing:
 	tclsh scripts/flat_timing.tcl $(FLAT_TIMING_ARGS)
@@ -32,3 +33,7 @@ power-targets:
 
 power-targets-self-test:
 	$(PYTHON) scripts/power_targets.py --self-test $(POWER_TARGETS_ARGS)
+
+# A report of the top's hold buffers by the units at the ends of their paths, not a pass or fail
+hold-buffers:
+	tclsh scripts/hold_buffers.tcl $(HOLD_BUFFERS_ARGS)

@@ -1,13 +1,14 @@
 # Targets that sign-off does not measure, on each level's final database, one openroad session a level
-# Seen to fail: -self_test plants three faults in scratch copies, a cell and a signal wire in the top's
-# keep-out, a third of the tile's cells swapped to SLVT and a fifth of its gated flops moved onto the
-# ungated clock, and the keep-out, SLVT and clock gating items then fail, which the self-test expects.
+# Seen to fail: -self_test plants faults in each session's copy, a cell and a signal wire in the top's
+# keep-out, a third of the tile's cells swapped to SLVT, a fifth of its gated flops moved onto the
+# ungated clock, and the tile's core set for 56.5% and for 58.5% utilization. The keep-out, SLVT,
+# clock gating and both utilization items must then fail, and a core set for 57.5% must pass.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set designs {tile nne_tile top lualaba_nne}
 set tile_count 8
-set utilization_limit 58.0
+set utilization_band {57.0 58.0}
 set slvt_limit 28.0
 set gated_minimum 90.0
 
@@ -205,8 +206,13 @@ if {$self_test} {
   }
 }
 
-# Routed utilization of the tile
-if {$level eq "tile"} {
+proc expect_failure {caught item} {
+  puts "SELF-TEST [expr {$caught ? "passed: the $item item caught its planted fault" : "FAILED: the $item item missed its planted fault"}]"
+}
+
+# Routed utilization of the tile, judged against the band of the tile's outline
+proc judge_utilization {} {
+  global block utilization_band
   set core [$block getCoreArea]
   set core_area [um2 [$core dx] [$core dy]]
   set cell_area 0.0
@@ -219,12 +225,41 @@ if {$level eq "tile"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
   }
+  lassign $utilization_band low high
   set share [expr {100.0 * $cell_area / $core_area}]
   set figure [format "%.1f%% (cells and taps %.0f um2 of %.0f um2 core)" $share $cell_area $core_area]
+  set band [format "the band of %.0f%% to %.0f%%" $low $high]
   if {!$routed} {
     result FAIL "routed utilization: no signal net is routed, placed utilization $figure"
-  } else {
-    result [expr {$share <= $utilization_limit ? "PASS" : "FAIL"}] "routed utilization $figure, at most $utilization_limit%"
+    return 0
+  }
+  set place [expr {$share < $low ? "below" : $share > $high ? "above" : "within"}]
+  result [expr {$place eq "within" ? "PASS" : "FAIL"}] "routed utilization $figure, $place $band"
+  return [expr {$place eq "within"}]
+}
+if {$level eq "tile"} {
+  judge_utilization
+  if {$self_test} {
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_fill $master]} continue
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    foreach {share side} {56.5 below 58.5 above 57.5 within} {
+      set top_edge [expr {[$core yMin] + round($cell_area / ($share / 100.0) / [$core dx])}]
+      $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $top_edge]
+      puts [format "SELF-TEST set the tile's core %.2f um high for %.1f%% utilization" \
+        [expr {double($top_edge - [$core yMin]) / $dbu}] $share]
+      set met [judge_utilization]
+      if {$side eq "within"} {
+        puts "SELF-TEST [expr {$met ? "passed: the utilization item passed the core within the band" : "FAILED: the utilization item failed the core within the band"}]"
+      } else {
+        expect_failure [expr {!$met}] "utilization ($side the band)"
+      }
+    }
+    $block setCoreArea $core
   }
 }
 
@@ -327,9 +362,6 @@ puts "COUNT $level gated $gated $flops"
 result [expr {$flops && $gated_share >= $gated_minimum ? "PASS" : "FAIL"}] \
   [format "flops behind clock gates %.1f%% (%d of %d), at least %.0f%%" $gated_share $gated $flops $gated_minimum]
 if {$mux_only} { puts "NOTE $level: $mux_only of them sit behind the clock mux's gate alone, on cfg_clk" }
-proc expect_failure {caught item} {
-  puts "SELF-TEST [expr {$caught ? "passed: the $item item caught its planted fault" : "FAILED: the $item item missed its planted fault"}]"
-}
 if {$self_test} {
   if {$level eq "top"} {
     expect_failure [expr {[llength $cells] && [llength $wired]}] keep-out
