@@ -62,10 +62,8 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   exit
 }
 
-# Threshold swaps, which move no wire. Buffers would need their nets routed again, and the
-# detailed router does not take an edited top incrementally: with the touched nets' wires
-# destroyed, its guides missed the pins of 1,387 untouched nets and it crashed, and with the
-# route stage's pin access as well it had 258,820 markers at 40% of its first round.
+# Threshold swaps, which move no wire. What they leave gets buffers in the ECO route stage,
+# whose incremental route takes about as long as the whole detailed route.
 if {$check eq "setup"} {
   set swapped [swap_cells setup 3 10 8 $build_dir/5_route.spef $corners]
 } else {

@@ -1,6 +1,6 @@
 # Top stages after the clock tree: routing, the timing ECO, fill and the final database, GDS
 ifeq ($(BLOCK),lualaba_nne)
-.PHONY: route eco final gds
+.PHONY: route eco eco_route final gds
 
 KLAYOUT ?= klayout
 TILE_GDS ?= build/nne_tile/6_final.gds
@@ -9,6 +9,7 @@ STREAM_LEFS := $(call setup_value,concat $$tech_lef $$cell_lefs $$macro_lefs)
 
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco_route: $(BUILD)/5_eco_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -18,7 +19,14 @@ $(eval $(call stage,route,$(BUILD)/4_cts.odb $(SESSION) $(SDC_FILES) flow/lualab
 $(eval $(call stage,eco,$(BUILD)/5_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/eco.tcl flow/lualaba_nne/margins.tcl flow/common/threshold_swap.tcl flow/common/apply_swaps.tcl,\
   $(BUILD)/5_eco.odb,{ ECO_CHECK=setup $(OPENROAD) flow/lualaba_nne/eco.tcl && $(OPENROAD) flow/common/apply_swaps.tcl && ECO_CHECK=hold $(OPENROAD) flow/lualaba_nne/eco.tcl && $(OPENROAD) flow/common/apply_swaps.tcl; }))
 
-$(eval $(call stage,final,$(BUILD)/5_eco.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/final.tcl,\
+$(BUILD)/5_route.guide: $(BUILD)/5_route.odb ;
+
+# Buffers and stronger drivers for the last slew and hold misses, with an incremental route. It
+# passes the database through when there is nothing to repair.
+$(eval $(call stage,eco_route,$(BUILD)/5_eco.odb $(BUILD)/5_route.guide $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/eco_route.tcl,\
+  $(BUILD)/5_eco_route.odb,{ ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl && $(OPENROAD) flow/lualaba_nne/eco_route.tcl; }))
+
+$(eval $(call stage,final,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/final.tcl,\
   $(BUILD)/6_final.odb,$(OPENROAD) flow/lualaba_nne/final.tcl))
 
 # Cells stay instances of the kit's and the tile's own layouts. The SRAM has no layout in the kit.

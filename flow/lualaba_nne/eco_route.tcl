@@ -1,0 +1,301 @@
+# Top ECO with buffers on the routed database, after the threshold swaps, with an incremental route
+source flow/common/session.tcl
+source flow/lualaba_nne/extract.tcl
+set corners [list $corner_slow $corner_fast]
+set input $build_dir/5_eco.odb
+set output $build_dir/5_eco_route.odb
+
+# Extraction drops the router's patches from the session's database (see eco.tcl), so the
+# parasitics come from a session of their own, and this one only reads them.
+if {[info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "extract"} {
+  open_stage 5_eco.odb $corners
+  set_parasitic_models
+  read_routed_parasitics 5_eco $corners
+  exit
+}
+
+open_stage 5_eco.odb $corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitic_models
+set_cell_choices
+set spef $build_dir/5_eco.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
+  error "ECO route: $spef is missing or older than 5_eco.odb"
+}
+foreach corner $corners { read_spef -corner $corner $spef }
+set block [ord::get_db_block]
+
+# Slew repair in ps and um, under the kit's 320 ps limit
+set slew_target 290.0
+set long_wire 60.0
+set weak_driver 150.0
+# Hold targets in ps, and the setup slack that a delay cell must leave
+set hold_target 5.0
+set setup_floor 60.0
+set repair_buffer BUFx4_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_R
+
+proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
+
+proc pin_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+proc db_pin {pin} { return [sta::sta_to_db_pin $pin] }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Pins over the slew target at any corner, as loads of standard cells
+proc slew_misses {target} {
+  set misses {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} continue
+    set iterm [db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} continue
+    lappend misses [list $iterm $slew]
+  }
+  return $misses
+}
+
+# Hold endpoints under the target, launched and captured by clk at the fast corner. With both
+# corners loaded, cfg_clk gets one corner's latency up to the clock mux at both, so its hold
+# misses here are ones that sign-off, one corner at a time, does not see.
+proc hold_misses {target} {
+  global corner_fast
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 \
+                 -endpoint_path_count 1 -scenes $corner_fast] {
+    set launch [get_property $end startpoint_clock]
+    set capture [$end target_clk]
+    if {$launch in {"" NULL} || $capture in {"" NULL}} continue
+    if {[get_full_name $launch] ne "clk" || [get_full_name $capture] ne "clk"} continue
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend misses [list $pin [$end slack]]
+  }
+  return $misses
+}
+
+# The next stronger drive of the same cell and flavour
+proc stronger_master {master} {
+  if {![regexp {^([A-Z0-9]+x)([0-9]+)(f?)(_ASAP7_75t_.*)$} [$master getName] -> stem drive suffix tail]} {
+    return NULL
+  }
+  foreach step {2 1 4 6 8} {
+    foreach ending [list $suffix "" f] {
+      set other [[ord::get_db] findMaster $stem[expr {$drive + $step}]$ending$tail]
+      if {$other eq "NULL"} continue
+      if {![get_property [lindex [get_lib_cells */[$other getName]] 0] dont_use]} { return $other }
+    }
+  }
+  return NULL
+}
+
+set edited {}
+set added 0
+proc note_edit {inst} {
+  global edited
+  dict set edited [$inst getName] 1
+}
+
+proc insert_near {buffer pins x y kind} {
+  global block added
+  set load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $buffer -load_pins $load_pins -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_$kind -net_name eco_${kind}_net
+  incr added
+  # insert_buffer appends a number to the name it is given
+  set inst [[net_driver [[lindex $pins 0] getNet]] getInst]
+  note_edit $inst
+  return $inst
+}
+
+# Timing before
+report_stage 5_eco_route_before
+puts [format "ECO route: worst hold slack %.1f ps at %s" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner_fast]
+set slew_list [slew_misses $slew_target]
+set hold_list [hold_misses $hold_target]
+puts "ECO route: [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under $hold_target ps"
+foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
+foreach entry $hold_list { puts [format "  hold %s %.1f ps" [get_full_name [lindex $entry 0]] [sta::time_sta_ui [lindex $entry 1]]] }
+
+if {![llength $slew_list] && ![llength $hold_list]} {
+  file copy -force $input $output
+  puts "ECO route: nothing to repair, 5_eco.odb passes through unchanged"
+  exit
+}
+
+# The guides of the route stage cover the wires of every net that the ECO leaves alone.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+read_guides $build_dir/5_route.guide
+global_route -start_incremental
+
+# Hold first, while every net still has its routed parasitics. A net that an edit touches loses
+# them and reads fast, so the hold misses that a slew buffer may bring are judged after routing.
+# A delay cell goes in front of each endpoint where setup leaves room for it.
+for {set round 1} {$round <= 2} {incr round} {
+  set hold_list [hold_misses $hold_target]
+  if {![llength $hold_list]} break
+  set count 0
+  foreach entry $hold_list {
+    set pin [lindex $entry 0]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_floor} {
+      puts "ECO route: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    set iterm [db_pin $pin]
+    lassign [pin_center $iterm] x y
+    set inst [insert_near $delay_cell [list $iterm] $x $y hold]
+    puts [format "ECO route: %s ahead of %s, hold slack %.1f ps" [$inst getName] [get_full_name $pin] \
+      [sta::time_sta_ui [lindex $entry 1]]]
+    incr count
+  }
+  if {!$count} break
+}
+
+# Slew: a stronger driver where its own edge is slow, and a buffer halfway along a long wire
+set slew_nets {}
+foreach entry $slew_list {
+  set iterm [lindex $entry 0]
+  dict lappend slew_nets [[$iterm getNet] getName] $iterm
+}
+dict for {name loads} $slew_nets {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    puts "ECO route: $name has no cell driver, left as it is"
+    continue
+  }
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set driver_slew [get_property $driver_pin slew_max]
+  set driver_inst [$driver getInst]
+  set fixed 0
+  if {$driver_slew > $weak_driver && ![$driver_inst isBlock] && ![[$driver_inst getMaster] isSequential]} {
+    set master [stronger_master [$driver_inst getMaster]]
+    if {$master ne "NULL"} {
+      puts "ECO route: [$driver_inst getName] [[$driver_inst getMaster] getName] to [$master getName]"
+      replace_cell [$driver_inst getName] [$master getName]
+      note_edit $driver_inst
+      set fixed 1
+    }
+  }
+  lassign [pin_center $driver] driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_center $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set length [microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
+  if {$length > $long_wire} {
+    set inst [insert_near $repair_buffer $loads [expr {($driver_x + $load_x) / 2}] \
+      [expr {($driver_y + $load_y) / 2}] slew]
+    puts [format "ECO route: %s on %s, halfway along %.0f um" [$inst getName] $name $length]
+    set fixed 1
+  }
+  if {!$fixed} {
+    puts [format "ECO route: %s left as it is, %.0f um from its driver %s" $name $length [iterm_name $driver]]
+  }
+}
+
+if {![dict size $edited]} {
+  file copy -force $input $output
+  puts "ECO route: no cell could be added or resized, 5_eco.odb passes through unchanged"
+  exit
+}
+
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $edited [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Every net on a moved or new cell is routed again.
+set touched {}
+dict for {name flag} $edited {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+puts "ECO route: $added cells added, [dict size $edited] placed, wires of [destroy_wires [dict keys $touched]] of [dict size $touched] nets destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_route_congestion.rpt
+
+# Detailed route. It can stop on a pin without access point (DRT-1231) of a net that was not
+# touched, which then gets its wire destroyed and the route runs again.
+set drc_report $build_dir/reports/5_eco_route_drc.rpt
+set started [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]} break
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "ECO route: detailed route stopped: $message"
+  }
+  set net ""
+  if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} { set net [[$inst findITerm $term_name] getNet] }
+  }
+  if {$net eq "" || $net eq "NULL"} { set net [[$block findBTerm $pin_name] getNet] }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "ECO route: DRT-1231 on $pin_name, whose net has no wire" }
+  puts "ECO route: DRT-1231 on $pin_name, wire of [$net getName] destroyed, attempt [expr {$attempt + 1}]"
+  odb::dbWire_destroy [$net getWire]
+}
+set minutes [expr {([clock seconds] - $started) / 60.0}]
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts [format "ECO route: detailed route took %.1f minutes, %d markers" $minutes $markers]
+if {$markers} { error "ECO route: $markers routing markers remain, see $drc_report" }
+check_antennas -report_file $build_dir/reports/5_eco_route_antennas.rpt
+if {![design_is_routed]} { error "ECO route: unrouted nets after detailed route" }
+save_stage 5_eco_route.odb
+
+# Timing after, on the new wires. The database is saved, so extraction may change the session's.
+read_routed_parasitics 5_eco_route $corners
+report_stage 5_eco_route
+puts [format "ECO route: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set slew_list [slew_misses $slew_target]
+set hold_list [hold_misses 0.0]
+puts "ECO route: after routing, [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under 0 ps"
+foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
+foreach entry $hold_list { puts [format "  hold %s %.1f ps" [get_full_name [lindex $entry 0]] [sta::time_sta_ui [lindex $entry 1]]] }
+report_check_types -max_slew -violators -digits 1
+report_cell_mix
