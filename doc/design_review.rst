@@ -5,6 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 the plan, and who reported only faults that they could show with a concrete case. A
 second reading of the plan against the requirements added the cases RC-1 and RC-2. The
 table keeps each finding, how the plan was changed, and the test or run that covers it.
+The CL rows are findings of the layout runs, each with the run record that covers it.
 Test names are runs of the top-level bench (``+test=NAME``), and run records are in
 runs/.
 
@@ -62,6 +63,36 @@ runs/.
      - moderate
      - Input words are dropped until the first commit after power-up. The flag survives a reset of either domain alone and is cleared only while both are asserted.
      - ``weight_switch``: words flowing before and through the first LOAD, with the first decisions checked bit for bit
+   * - CL-1
+     - The tile outline from the scan netlist's area times 1.24 came out at about 1.13 on the routed tile, so the routed tile held 53.4% and left its north eighth empty.
+     - moderate
+     - The core is sized from the routed tile's own cells and taps, 82 double rows (177.12 um), and the targets script and the floorplan check judge the band of 57% to 58%.
+     - runs/tile_route_4.rst, and the two checks' self-tests on each side of the band
+   * - CL-2
+     - Two nets of the top reached 396 and 331 ps at SS against 320, because slew was repaired only before the hold repair moved their cells.
+     - moderate
+     - The route stage repairs slew and hold again after its incremental reroute, and an ECO route stage adds repeaters and stronger drivers on the routed database.
+     - runs/top_eco_1.rst and runs/top_route_7.rst
+   * - CL-3
+     - A scan link from the ingress registers into the feedback bank lost 27.5 ps of hold from global route to the routed database and missed by 1.7 ps at FF, where no threshold swap could slow it.
+     - moderate
+     - The ECO route stage puts a delay cell ahead of each endpoint under 5 ps at FF.
+     - runs/top_eco_1.rst and runs/top_route_7.rst
+   * - CL-4
+     - The tile views carry none of the tile's derates, so flat timing read hold up to 55 ps worse than the views at SS and 27 ps at FF, and missed by 8.1 ps.
+     - serious
+     - The top's flow repairs hold with an early derate of 0.85 on the views' delays and 1.20 on their checks, which covers the measured gap at both corners.
+     - runs/own_checks_6.rst
+   * - CL-5
+     - Flat timing left port paths unjudged, and counted its port budgets from a mean that took in the tiles' registers, where the enable of ``g_current[5]``'s clock gate read -18.9 ps.
+     - moderate
+     - The flat session counts the budgets from the mean of the top's own registers, as sign-off does, and judges port paths.
+     - runs/own_checks_6.rst
+   * - CL-6
+     - Most of the tile's hold buffers sat on scan links between flops of different clock gates, whose clock branches part at the root.
+     - moderate
+     - Each chain finishes one clock gate's flops before it moves on. Four tile trees were judged at the tree stage.
+     - runs/tile_clock_2.rst and runs/top_route_7.rst
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

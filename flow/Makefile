@@ -81,7 +81,7 @@ $(eval $(call stage,route,$(BUILD)/4_cts.odb $(SESSION) $(SDC_FILES) flow/common
   $(BUILD)/5_route.odb,$(OPENROAD) flow/common/route.tcl))
 
 # The ECO passes the routed database through unchanged when timing is met.
-$(eval $(call stage,eco,$(BUILD)/5_route.odb $(SESSION) $(SDC_FILES) flow/common/extract.tcl flow/$(BLOCK)/eco.tcl flow/common/threshold_swap.tcl flow/common/apply_swaps.tcl,\
+$(eval $(call stage,eco,$(BUILD)/5_route.odb $(SESSION) $(SDC_FILES) flow/common/extract.tcl flow/$(BLOCK)/eco.tcl flow/common/threshold_swap.tcl flow/common/apply_swaps.tcl flow/common/clock.tcl,\
   $(BUILD)/5_eco.odb,{ $(OPENROAD) flow/$(BLOCK)/eco.tcl && $(OPENROAD) flow/common/apply_swaps.tcl; }))
 
 STREAM = klayout -zz -rd design=$(call setup_value,set design) -rd def_file=$(BUILD)/6_final.def \

@@ -30,6 +30,8 @@ set block [ord::get_db_block]
 # Slew repair in ps and um, under the kit's 320 ps limit
 set slew_target 290.0
 set long_wire 60.0
+# A flop's or a tile's output cannot be upsized, so its wire takes a repeater sooner.
+set short_wire 20.0
 set weak_driver 150.0
 # Hold targets in ps, and the setup slack that a delay cell must leave
 set hold_target 5.0
@@ -203,7 +205,7 @@ dict for {name loads} $slew_nets {
   set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set length [microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
-  if {$length > $long_wire} {
+  if {$length > $long_wire || (!$fixed && $length > $short_wire)} {
     set inst [insert_near $repair_buffer $loads [expr {($driver_x + $load_x) / 2}] \
       [expr {($driver_y + $load_y) / 2}] slew]
     puts [format "ECO route: %s on %s, halfway along %.0f um" [$inst getName] $name $length]
