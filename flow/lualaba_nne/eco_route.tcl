@@ -260,16 +260,27 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_r
 # Detailed route. It can stop on a pin without access point (DRT-1231) of a net that was not
 # touched, which then gets its wire destroyed and the route runs again.
 set drc_report $build_dir/reports/5_eco_route_drc.rpt
+set stage_log $build_dir/logs/eco_route.log
 set started [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
   if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]} break
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The error carries only its code, and the pin's name is in the stage's log.
+  set pin_name ""
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] && [file exists $stage_log]} {
+    set channel [open $stage_log]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
+      set pin_name $pin
+    }
+    close $channel
+  }
+  if {$attempt >= 4 || $pin_name eq ""} {
     error "ECO route: detailed route stopped: $message"
   }
   set net ""
   if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst ne "NULL"} { set net [[$inst findITerm $term_name] getNet] }
   }
   if {$net eq "" || $net eq "NULL"} { set net [[$block findBTerm $pin_name] getNet] }
