@@ -10,7 +10,7 @@ limits. The function and registers are in the Lualaba-NNE specification and the 
 specification.
 
 The block is not signed off yet. The figures below come from the latest whole sign-off runs of
-both levels (runs/tile_route_3.rst and runs/top_route_6.rst), and the limits that are still open
+both levels (runs/tile_route_4.rst and runs/top_route_7.rst), and the limits that are still open
 are listed at the end.
 
 Outline
@@ -38,7 +38,7 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-routed top in runs/top_route_6.rst. The west and east pins are spread evenly over their span,
+routed top in runs/top_route_7.rst. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
@@ -122,7 +122,7 @@ VDD    32.36 + 43.2j um, j = 0 to 10      40.83, 90.83, 140.83 and 190.83 um
 VSS    50.76 + 43.2j um, j = 0 to 9       15.83 + 50k um, k = 0 to 4
 ====== ================================== ===================================
 
-On the routed top of runs/top_route_6.rst this gives 44 VDD and 50 VSS bumps.
+On the routed top of runs/top_route_7.rst this gives 44 VDD and 50 VSS bumps.
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -133,8 +133,8 @@ add, the budget is split between them as follows.
 =========== ========= ====================================== =========================
 level       share     feed                                   result
 =========== ========= ====================================== =========================
-tile        1.0%      its M6 supply pins                     0.26% (1.85 mV)
-top         2.0%      the bump points on M9                  1.55% on VDD, 1.73% on VSS
+tile        1.0%      its M6 supply pins                     0.30% (2.09 mV)
+top         2.0%      the bump points on M9                  1.75% on VDD, 1.82% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -225,7 +225,7 @@ hold repair. The constraints are ``constraints/lualaba_nne.func.sdc`` and
 Scan
 ----
 
-The block has 18 scan chains of mux-D flops, stitched by location after placement. Each tile
+The block has 18 scan chains of mux-D flops, stitched after placement, one clock gate's flops at a time. Each tile
 has two, on ``scan_in[2t+1:2t]`` and ``scan_out[2t+1:2t]``, and the top's own flops form the
 last two.
 
@@ -248,25 +248,22 @@ the final netlists and finds these lengths.
 Views
 -----
 
-``make signoff`` builds both levels from a clean checkout, and the tile's LEF and Liberty with
-them. The top's LEF and Liberty are to come from the same views stage of the flow,
-``make -f flow/Makefile BLOCK=lualaba_nne views``, which has not run at the top yet (see the
-known limits).
-
-The tile's files are under ``build/nne_tile`` and the top's under ``build/lualaba_nne``, with
-the constraints in ``constraints``.
+``make handoff SIGNOFF_COMMIT=COMMIT`` writes the views of both levels into ``build/handoff/``
+from their final databases, each Liberty corner in a session of its own, and
+``make handoff-check`` reads each one back as an integrator would. The SDC files stand alone,
+with the port budgets written as the figures of the sign-off run that the commit names. The
+views have not yet been built from the databases of the latest runs.
 
 ================= ============================================ =====================================
 view              file, with NAME for ``nne_tile`` or          corners
                   ``lualaba_nne``
 ================= ============================================ =====================================
-GDS               ``6_final.gds``
-LEF               ``views/NAME.lef``
-Liberty           ``views/NAME_SS.lib``, ``views/NAME_FF.lib`` SS and FF, with TT beside them
-netlist           ``6_final.v``, and with the supply pins
-                  ``signoff_full/layout/final.pg.v``
-SPEF              ``signoff_full/parasitics/SS.spef`` and      SS with maximum RC, FF with minimum
-                  ``FF.spef``                                  RC
+GDS               ``NAME.gds``
+LEF               ``NAME.lef``
+Liberty           ``NAME_SS.lib``, ``NAME_FF.lib``             SS and FF, the top's for func
+netlist           ``NAME.v``
+SPEF              ``NAME_SS.spef`` and ``NAME_FF.spef``        SS with maximum RC, FF with minimum
+                                                               RC
 SDC               ``NAME.func.sdc``, ``NAME.shift.sdc``        one file per mode
 ================= ============================================ =====================================
 
@@ -278,23 +275,23 @@ FF          0.77 V, 0 C, minimum RC      hold
 TT          0.70 V, 25 C                 power and static IR drop
 =========== ============================ ======================================
 
-The tile's GDS holds its own cells, and the top's GDS refers to the tile's and to the kit's
-cells. ``fakeram_256x64`` has no layout in the kit, so its cell is empty in the GDS. The SDC
-files read the sign-off installation's ``sdc.tcl`` for the mean clock arrival from which the
-budgets count, so a tool without it needs that arrival written in as a figure.
+The tile's GDS holds its own cells, and the top's GDS holds the tile's layout merged in.
+``fakeram_256x64`` has no layout in the kit, so its cell is empty in the GDS. The Liberty
+views carry none of the tile's 5% derates, because ``write_timing_model`` ignores them, and
+the top's repairs allow for that with derates of their own.
 
 Known limits
 ------------
 
-* The top's hold misses by 1.7 ps at FF, in both modes, on one scan link from
-  ``u_ingress.g_current[0].group[0]`` into ``u_feedback.g_bank[0].slice[1]`` (two endpoints).
-  Every setup path and every other hold path meets.
-* Two pins have slow edges at SS, ``place4293/A`` at 396 ps and ``_7740_/A`` at 331 ps against
-  320 ps, and the first also at TT and FF. Both need a repair on the routed database that the
-  top's ECO, which only swaps thresholds, cannot make.
-* Flat timing across both levels misses hold by 8.1 ps at SS from tile 0 into the feedback bank
-  and by 6.1 ps at FF into tile 5's configuration inputs. The tile views leave out the derates,
-  so timing on the views passes where the flat analysis does not.
+* The top is not signed off yet. Five pins reach up to 331 ps at SS against 320, and one
+  shift-mode hold path from ``scan_in[16]`` misses by 0.84 ps at FF (runs/top_route_7.rst).
+* Flat timing across both levels misses setup by 14.3 ps at SS into tile 7's window
+  registers, which timing on the views meets, since the views' setup checks carry no derate.
+* The routed tile's utilization is 56.4%, under the band of 57% to 58%, so the outline may
+  shrink by two double rows of the tile.
+* The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
+  forwarded clock a clock of its own, which readers drop, so an integrator times it from the
+  netlist, SPEF and SDC.
 * Two mutants survive that no port shows, one in the tile (the ``!reset`` term of
   ``hidden_valid_copy``) and one at the top (``output_valid`` of tile 6 stuck at 1, masked by the
   AND of all eight tiles). The model's tile departs from the specification in three cases that
@@ -303,8 +300,3 @@ Known limits
   figure with twice the derate, and its power is taken as 4 mW, so every SRAM figure here is an
   estimate.
 * ASAP7 has one set of extraction rules, so the SS and FF SPEF files hold the same extraction.
-* The views stage has not run at the top, and as it stands it cannot serve the top. It writes
-  a TT view besides SS and FF, while the top's settings give the tile's Liberty at SS and FF
-  only, so it stops at TT. Its LEF obstructs the whole die on every layer and opens only a
-  0.5 um strip along the south edge on M5, which suits the tile. The top's LEF must also leave
-  the west and east M4 pins, the M9 supply pins and the keep-out open.
