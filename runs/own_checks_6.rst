@@ -43,8 +43,8 @@ figure                                   fifth pass         this pass
 ======================================== ================== ==================
 setup at SS, between registers           +5.0 ps            -14.3 ps
 hold at SS, between registers            -8.1 ps            +11.1 ps
-hold at FF, between registers           -6.1 ps            +1.9 ps
-port paths, worst                        not judged         -0.8 ps (hold, shift FF)
+hold at FF, between registers            -6.1 ps            +1.9 ps
+port paths, worst                        not judged         -0.8 ps, shift FF
 ======================================== ================== ==================
 
 Scan shift
