@@ -43,8 +43,9 @@ foreach supply {VDD VSS} {
   regsub [format {\s*pin\("%s"\) \{[^\}]*\}} $supply] $text "" text
 }
 regsub {(area : [0-9.]+) *\n} $text "\\1;\n" text
-# The model gives its inputs no slew limit. They get the kit's limit of 320 ps.
-regsub -all {(direction : input;)} $text "\\1\n      max_transition : 320;" text
+# The model's setup and hold checks are scalars, taken at the edge of the SDC's driving cell,
+# so its inputs get a limit of 60 ps, as the tile's views in the flow do.
+regsub -all {(direction : input;)} $text "\\1\n      max_transition : 60;" text
 
 # A clock forwarded to an output port (cfg_clk_out) becomes a clock of the model's own, with
 # timing groups related to the port itself, which readers drop. The groups go, and the port

@@ -40,9 +40,10 @@ foreach supply {VDD VSS} {
   regsub [format {\s*pin\("%s"\) \{[^\}]*\}} $supply] $text "" text
 }
 regsub {(area : [0-9.]+) *\n} $text "\\1;\n" text
-# The model gives its inputs no slew limit, so neither the repair nor the sign-off of the level
-# above saw edges of up to 1 ns at the tiles' pins. They get the kit's limit of 320 ps.
-regsub -all {(direction : input;)} $text "\\1\n      max_transition : 320;" text
+# The model's setup and hold checks are scalars, taken at the edge of the SDC's driving cell,
+# and flat timing read a 142 ps edge at a tile's pin cost 70 ps of setup that the view did not
+# see. The inputs get a limit of 60 ps, so that the level above keeps to edges near it.
+regsub -all {(direction : input;)} $text "\\1\n      max_transition : 60;" text
 set channel [open $lib w]
 puts -nonewline $channel $text
 close $channel

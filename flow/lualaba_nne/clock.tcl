@@ -476,8 +476,8 @@ foreach pin $macro_clocks {
     [expr {$arrival - $wanted}]]
 }
 
-repair_timing -setup -repair_tns 100 -setup_margin 10
 source flow/lualaba_nne/margins.tcl
+repair_timing -setup -repair_tns 100 -setup_margin 10
 # The scan links take about 2,400 hold buffers here, near the default limit of a fifth of
 # the cells.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

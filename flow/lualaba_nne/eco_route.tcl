@@ -27,8 +27,9 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
 foreach corner $corners { read_spef -corner $corner $spef }
 set block [ord::get_db_block]
 
-# Slew repair in ps and um, under the kit's 320 ps limit
+# Slew repair in ps and um, under the kit's 320 ps limit and the tile views' 60 ps
 set slew_target 290.0
+set tile_slew_target 52.0
 set long_wire 60.0
 # A flop's or a tile's output cannot be upsized, so its wire takes a repeater sooner.
 set short_wire 20.0
@@ -42,6 +43,11 @@ set delay_cell BUFx2_ASAP7_75t_R
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
 proc pin_center {iterm} {
+  # A tile is 180 um tall, and its pins lie on its south edge.
+  if {[[$iterm getInst] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -57,15 +63,22 @@ proc net_driver {net} {
   return NULL
 }
 
-# Pins over the slew target at any corner, as loads of standard cells
-proc slew_misses {target} {
+# Input pins over the slew target at any corner, with the tiles' own target on their pins.
+# The SRAMs' pins keep their view's limit, which repair meets.
+proc slew_misses {target tile_target} {
   set misses {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $target} continue
+    if {![string is double -strict $slew]} continue
     set iterm [db_pin $pin]
-    if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} continue
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+      if {[[$inst getMaster] getName] ne "nne_tile" || $slew <= $tile_target} continue
+    } elseif {$slew <= $target} {
+      continue
+    }
     lappend misses [list $iterm $slew]
   }
   return $misses
@@ -127,7 +140,7 @@ proc insert_near {buffer pins x y kind} {
 # Timing before
 report_stage 5_eco_route_before
 puts [format "ECO route: worst hold slack %.1f ps at %s" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner_fast]
-set slew_list [slew_misses $slew_target]
+set slew_list [slew_misses $slew_target $tile_slew_target]
 set hold_list [hold_misses $hold_target]
 puts "ECO route: [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under $hold_target ps"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
@@ -185,7 +198,11 @@ dict for {name loads} $slew_nets {
   set driver_slew [get_property $driver_pin slew_max]
   set driver_inst [$driver getInst]
   set fixed 0
-  if {$driver_slew > $weak_driver && ![$driver_inst isBlock] && ![[$driver_inst getMaster] isSequential]} {
+  set weak $weak_driver
+  foreach load $loads {
+    if {[[$load getInst] isBlock]} { set weak $tile_slew_target }
+  }
+  if {$driver_slew > $weak && ![$driver_inst isBlock] && ![[$driver_inst getMaster] isSequential]} {
     set master [stronger_master [$driver_inst getMaster]]
     if {$master ne "NULL"} {
       puts "ECO route: [$driver_inst getName] [[$driver_inst getMaster] getName] to [$master getName]"
@@ -234,27 +251,23 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# Every net on a moved or new cell is routed again.
-set touched {}
+# Every signal wire is routed again from the guides. An incremental detailed route stopped on
+# DRT-1231 at pins beside new cells, on nets that the ECO had not touched, and took an hour
+# where a route from the guides takes half that.
+set touched 0
+set destroyed 0
 dict for {name flag} $edited {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] 1
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr touched }
   }
 }
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "ECO route: $added cells added, [dict size $edited] placed, wires of [destroy_wires [dict keys $touched]] of [dict size $touched] nets destroyed"
+puts "ECO route: $added cells added, [dict size $edited] placed, $touched pins of theirs on signal nets, wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_route_congestion.rpt
 
 # Detailed route. It can stop on a pin without access point (DRT-1231) of a net that was not
@@ -305,7 +318,7 @@ save_stage 5_eco_route.odb
 read_routed_parasitics 5_eco_route $corners
 report_stage 5_eco_route
 puts [format "ECO route: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-set slew_list [slew_misses $slew_target]
+set slew_list [slew_misses $slew_target $tile_slew_target]
 set hold_list [hold_misses 0.0]
 puts "ECO route: after routing, [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under 0 ps"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }

@@ -20,3 +20,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # 46 ps worse into them at SS, and 27 and 26 ps at FF. Both margins scale with the corner.
 set_timing_derate -early 0.85 -cell_delay [get_lib_cells */nne_tile]
 set_timing_derate -early 1.20 -cell_check [get_lib_cells */nne_tile]
+
+# The tiles' setup checks carry none of the tile's 5% derates either, about 33 ps on the
+# window inputs at SS. A clock pin's uncertainty replaces the clock's 30 ps, so 70 leaves an
+# allowance of 40 ps on paths into the tiles.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "nne_tile"} continue
+  set_clock_uncertainty -setup 70 [get_pins [$inst getName]/clk]
+}
+
+# The flow times the scan inputs from func's mean arrival and shift from its own, where
+# sign-off read hold 0.8 ps short at FF from scan_in[16].
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]

@@ -17,9 +17,9 @@ report_stage 5_global
 # Repair on the routes' parasitics, then legalize and reroute what moved. The slew margin leaves
 # room for the detailed routes and for the ECO's swaps to slower thresholds.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
 source /opt/signoff/sdc.tcl
 source flow/lualaba_nne/margins.tcl
+repair_timing -setup -repair_tns 100 -setup_margin 5
 # With a 5 ps margin, six scan links still missed hold by up to 8 ps once routed.
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
