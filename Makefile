@@ -73,7 +73,8 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command at each level, then our
 # own checks. The tile's views are made in a make of their own, which then sees the final
-# database. The hand-off views and their read-back come last. Each step runs whatever failed
+# database. Each level's hand-off views come before its sign-off run, whose rebuilt check
+# compares them with views/, and their read-back comes last. Each step runs whatever failed
 # before it, and the last line lists the misses.
 SIGNOFF_THREADS ?= 8
 signoff:
@@ -81,11 +82,12 @@ signoff:
 	run() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
 	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) final; \
 	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) views; \
+	run $(MAKE) handoff-tile; \
 	run $(SIGNOFF) run signoff/nne_tile.toml -j $(SIGNOFF_THREADS) --out build/nne_tile/signoff_full; \
 	run $(MAKE) -f flow/Makefile BLOCK=lualaba_nne THREADS=$(SIGNOFF_THREADS) final gds; \
+	run $(MAKE) handoff-top; \
 	run $(SIGNOFF) run signoff/lualaba_nne.toml -j $(SIGNOFF_THREADS) --out build/lualaba_nne/signoff_full; \
 	for check in flat-timing scan-shift targets power-targets hold-buffers; do run $(MAKE) $$check; done; \
-	run $(MAKE) handoff SIGNOFF_COMMIT=$$(git rev-parse --short HEAD); \
 	run $(MAKE) handoff-check; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
