@@ -48,9 +48,18 @@ proc net_worst_slew {inst} {
 }
 if {$check eq "setup"} {
   read_routed_parasitics 5_route $corners
-  report_stage 5_route
 } else {
   foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
+}
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read. Read before any parasitics, it picked one 51 ps from the mean, so the
+# constraints are read again now.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $build_dir/5_route.spef }
+if {$check eq "setup"} {
+  report_stage 5_route
+} else {
   source /opt/signoff/sdc.tcl
   source flow/lualaba_nne/margins.tcl
 }

@@ -25,6 +25,12 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
   error "ECO route: $spef is missing or older than 5_eco.odb"
 }
 foreach corner $corners { read_spef -corner $corner $spef }
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read. Read before any parasitics, it picked one 51 ps from the mean, so the
+# constraints are read again now.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $spef }
 set block [ord::get_db_block]
 
 # Slew repair in ps and um, under the kit's 320 ps limit and the tile views' 60 ps

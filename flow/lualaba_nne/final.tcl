@@ -17,6 +17,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_parasitic_models
 read_routed_parasitics 6_final $corners
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read. Read before any parasitics, it picked one 51 ps from the mean, so the
+# constraints are read again now.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $build_dir/6_final.spef }
 report_stage 6_final
 report_clock_skew -digits 1 >> $build_dir/reports/6_final.rpt
 report_cell_mix

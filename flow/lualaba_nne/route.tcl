@@ -12,6 +12,12 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 pin_access
 global_route -congestion_report_file $build_dir/reports/5_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read. Read before any parasitics, it picked one 51 ps from the mean, so the
+# constraints are read again now.
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_stage 5_global
 
 # Repair on the routes' parasitics, then legalize and reroute what moved. The slew margin leaves
