@@ -58,3 +58,25 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no test-mode logic of its own; the port keeps every tile's scan interface the same as the top's, which uses test_mode for its clock mux"
+
+# hand-off views, committed under views/ by make views-commit
+[[rebuilt]]
+committed = "views/nne_tile.lef"
+built = "build/handoff/nne_tile.lef"
+
+[[rebuilt]]
+committed = "views/nne_tile_SS.lib"
+built = "build/handoff/nne_tile_SS.lib"
+
+[[rebuilt]]
+committed = "views/nne_tile_FF.lib"
+built = "build/handoff/nne_tile_FF.lib"
+
+[[rebuilt]]
+committed = "views/nne_tile.func.sdc"
+built = "build/handoff/nne_tile.func.sdc"
+
+[[rebuilt]]
+committed = "views/nne_tile.shift.sdc"
+built = "build/handoff/nne_tile.shift.sdc"
+
