@@ -16,15 +16,31 @@ set_global_routing_layer_adjustment M3 0.5
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks as
+# it is read, so the constraints are read again once the routes' parasitics are in.
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_stage 5_global_route
 
-# Repair, each time legalized and routed again where cells moved
-repair_design
+# Repair, each time legalized and routed again where cells moved. The slew margin leaves room
+# for the detailed routes.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_global_repaired
+
+# The hold repair moves cells, and the nets that the reroute lengthens were never checked. The
+# 80-row tile's sign-off found five pins up to 342 ps at SS against 320.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
