@@ -36,6 +36,11 @@ set block [ord::get_db_block]
 # Slew repair in ps and um, under the kit's 320 ps limit and the tile views' 60 ps
 set slew_target 290.0
 set tile_slew_target 52.0
+# Sign-off holds the registers' clock pins to 60 ps at TT. The session has no TT, and an edge
+# that a wire sets is hardly faster there than at SS: a register whose clock pin the tree raised
+# to an upper net, 110 um from its driver, read 81.3 ps at SS and 79.2 ps at TT. Edges that a
+# leaf buffer sets read up to 65 ps at SS and pass at TT.
+set clock_slew_target 70.0
 set long_wire 60.0
 # A flop's or a tile's output cannot be upsized, so its wire takes a repeater sooner.
 set short_wire 20.0
@@ -69,9 +74,10 @@ proc net_driver {net} {
   return NULL
 }
 
-# Input pins over the slew target at any corner, with the tiles' own target on their pins.
-# The SRAMs' pins keep their view's limit, which repair meets.
-proc slew_misses {target tile_target} {
+# Input pins over the slew target at any corner, with the tiles' own target on their pins and
+# the clock's on the registers' clock pins. The SRAMs' pins keep their view's limit, which
+# repair meets.
+proc slew_misses {target tile_target clock_target} {
   set misses {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
@@ -82,6 +88,9 @@ proc slew_misses {target tile_target} {
     set inst [$iterm getInst]
     if {[$inst isBlock]} {
       if {[[$inst getMaster] getName] ne "nne_tile" || $slew <= $tile_target} continue
+    } elseif {[[$inst getMaster] isSequential] && [[$iterm getNet] getSigType] eq "CLOCK"
+              && ![string match ICG* [[$inst getMaster] getName]]} {
+      if {$slew <= $clock_target} continue
     } elseif {$slew <= $target} {
       continue
     }
@@ -146,7 +155,7 @@ proc insert_near {buffer pins x y kind} {
 # Timing before
 report_stage 5_eco_route_before
 puts [format "ECO route: worst hold slack %.1f ps at %s" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner_fast]
-set slew_list [slew_misses $slew_target $tile_slew_target]
+set slew_list [slew_misses $slew_target $tile_slew_target $clock_slew_target]
 set hold_list [hold_misses $hold_target]
 puts "ECO route: [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under $hold_target ps"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
@@ -324,7 +333,7 @@ save_stage 5_eco_route.odb
 read_routed_parasitics 5_eco_route $corners
 report_stage 5_eco_route
 puts [format "ECO route: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-set slew_list [slew_misses $slew_target $tile_slew_target]
+set slew_list [slew_misses $slew_target $tile_slew_target $clock_slew_target]
 set hold_list [hold_misses 0.0]
 puts "ECO route: after routing, [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under 0 ps"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
