@@ -2,7 +2,7 @@
 source flow/common/session.tcl
 source flow/lualaba_nne/extract.tcl
 set corners [list $corner_slow $corner_fast]
-open_stage 5_eco_route.odb $corners
+open_stage 5_eco_swap.odb $corners
 
 # Decap cells placed after routing can break spacing to the wires, so only plain fillers go in.
 filler_placement [lsearch -all -inline $fill_cells FILLER*]

@@ -1,6 +1,6 @@
 # Top stages after the clock tree: routing, the timing ECO, fill and the final database, GDS
 ifeq ($(BLOCK),lualaba_nne)
-.PHONY: route eco eco_route final gds
+.PHONY: route eco eco_route eco_swap final gds
 
 KLAYOUT ?= klayout
 TILE_GDS ?= build/nne_tile/6_final.gds
@@ -10,6 +10,7 @@ STREAM_LEFS := $(call setup_value,concat $$tech_lef $$cell_lefs $$macro_lefs)
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco_route: $(BUILD)/5_eco_route.odb
+eco_swap: $(BUILD)/5_eco_swap.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -26,7 +27,11 @@ $(BUILD)/5_route.guide: $(BUILD)/5_route.odb ;
 $(eval $(call stage,eco_route,$(BUILD)/5_eco.odb $(BUILD)/5_route.guide $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/eco_route.tcl,\
   $(BUILD)/5_eco_route.odb,{ ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl && $(OPENROAD) flow/lualaba_nne/eco_route.tcl; }))
 
-$(eval $(call stage,final,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/final.tcl,\
+# Threshold swaps for setup on the rerouted database, which move no wire
+$(eval $(call stage,eco_swap,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/eco_swap.tcl flow/common/threshold_swap.tcl,\
+  $(BUILD)/5_eco_swap.odb,{ $(OPENROAD) flow/lualaba_nne/eco_swap.tcl && ECO_SWAP_STEP=apply $(OPENROAD) flow/lualaba_nne/eco_swap.tcl; }))
+
+$(eval $(call stage,final,$(BUILD)/5_eco_swap.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/final.tcl,\
   $(BUILD)/6_final.odb,$(OPENROAD) flow/lualaba_nne/final.tcl))
 
 # Cells stay instances of the kit's and the tile's own layouts. The SRAM has no layout in the kit.
