@@ -74,3 +74,24 @@ load_ff = 4
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
 reason = "the interface specification ignores address bits 1 and 0 (every access is one aligned 32-bit word) and the protection attributes"
+
+# hand-off views, committed under views/ by make views-commit
+[[rebuilt]]
+committed = "views/lualaba_nne.lef"
+built = "build/handoff/lualaba_nne.lef"
+
+[[rebuilt]]
+committed = "views/lualaba_nne_SS.lib"
+built = "build/handoff/lualaba_nne_SS.lib"
+
+[[rebuilt]]
+committed = "views/lualaba_nne_FF.lib"
+built = "build/handoff/lualaba_nne_FF.lib"
+
+[[rebuilt]]
+committed = "views/lualaba_nne.func.sdc"
+built = "build/handoff/lualaba_nne.func.sdc"
+
+[[rebuilt]]
+committed = "views/lualaba_nne.shift.sdc"
+built = "build/handoff/lualaba_nne.shift.sdc"
