@@ -93,6 +93,21 @@ runs/.
      - moderate
      - Each chain finishes one clock gate's flops before it moves on. Four tile trees were judged at the tree stage.
      - runs/tile_clock_2.rst and runs/top_route_7.rst
+   * - CL-7
+     - The tile views' setup and hold checks are single figures, taken at the edge of an x4 driver, and a 142 ps edge at a tile pin cost 70 ps of setup inside the tile that the top could not see.
+     - serious
+     - Every tile input carries a 60 ps limit in the views, which the top's repairs and sign-off meet, and the top's repairs take a setup allowance of 40 ps into the tiles for the derates the views leave out.
+     - runs/top_route_8.rst and runs/own_checks_7.rst
+   * - CL-8
+     - The flow read the SDC before any parasitics, so each port budget counted from a register picked on wireless timing, 51 ps from the mean that sign-off counts from.
+     - moderate
+     - Each routed session reads the constraints again once its parasitics are in.
+     - runs/top_route_8.rst
+   * - CL-9
+     - The 80-row tile routed with five pins up to 342 ps at SS against 320, because the tile's route stage repaired slew without a margin and not after its hold repair.
+     - moderate
+     - The tile's route stage repairs slew with a 20% margin, and again after the hold repair, as the top's does.
+     - runs/tile_route_5.rst
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

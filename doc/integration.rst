@@ -9,9 +9,9 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-The block is not signed off yet. The figures below come from the latest whole sign-off runs of
-both levels (runs/tile_route_4.rst and runs/top_route_7.rst), and the limits that are still open
-are listed at the end.
+Both levels are signed off, and the figures below come from their whole sign-off runs
+(runs/tile_route_4.rst and runs/top_route_8.rst). The limits that are still open are listed at
+the end.
 
 Outline
 -------
@@ -38,7 +38,7 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-routed top in runs/top_route_7.rst. The west and east pins are spread evenly over their span,
+routed top in runs/top_route_8.rst. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
@@ -122,7 +122,7 @@ VDD    32.36 + 43.2j um, j = 0 to 10      40.83, 90.83, 140.83 and 190.83 um
 VSS    50.76 + 43.2j um, j = 0 to 9       15.83 + 50k um, k = 0 to 4
 ====== ================================== ===================================
 
-On the routed top of runs/top_route_7.rst this gives 44 VDD and 50 VSS bumps.
+On the routed top of runs/top_route_8.rst this gives 44 VDD and 50 VSS bumps.
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -140,6 +140,27 @@ top         2.0%      the bump points on M9                  1.75% on VDD, 1.82%
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
 each SRAM, and treats the bump points as ideal supplies. Any drop in the bumps, the package
 and the board comes on top of these figures.
+
+Power
+-----
+
+The power figures come from bench runs on the final netlists with their parasitics, at the
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/own_checks_7.rst).
+Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
+valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
+
+=========================== ========= ============ ============ ========== ==========
+part                        idle mW   line rate mW full load mW idle/full  line/full
+=========================== ========= ============ ============ ========== ==========
+tile, mean of eight         1.133     16.158       18.862       6.0%       85.7%
+top's own logic             2.207     9.989        11.363       19.4%      87.9%
+SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
+standard cells, block       11.256    139.240      162.244      6.9%       85.8%
+whole block                 19.256    147.240      170.244      11.3%      86.5%
+=========================== ========= ============ ============ ========== ==========
+
+The specification bounds the standard cells' idle power at 15% of full load and line rate at
+90%, and both hold. Of the block's 26,450 flops, 94.9% sit behind clock gates.
 
 Clocks
 ------
@@ -248,11 +269,13 @@ the final netlists and finds these lengths.
 Views
 -----
 
-``make handoff SIGNOFF_COMMIT=COMMIT`` writes the views of both levels into ``build/handoff/``
-from their final databases, each Liberty corner in a session of its own, and
-``make handoff-check`` reads each one back as an integrator would. The SDC files stand alone,
-with the port budgets written as the figures of the sign-off run that the commit names. The
-views have not yet been built from the databases of the latest runs.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from their final
+databases, each Liberty corner in a session of its own, and ``make handoff-check`` reads each
+one back as an integrator would. The SDC files stand alone, with the port budgets written as
+the figures of the sign-off run that they name. ``make views-commit`` copies the text views
+(LEF, Liberty and SDC) under ``views/``, and each level's sign-off configuration lists them
+under ``[[rebuilt]]``, so that a sign-off run compares the committed views with the ones just
+built. Each text view names its generator in its first line, or in the Liberty ``comment``.
 
 ================= ============================================ =====================================
 view              file, with NAME for ``nne_tile`` or          corners
@@ -276,19 +299,24 @@ TT          0.70 V, 25 C                 power and static IR drop
 =========== ============================ ======================================
 
 The tile's GDS holds its own cells, and the top's GDS holds the tile's layout merged in.
-``fakeram_256x64`` has no layout in the kit, so its cell is empty in the GDS. The Liberty
-views carry none of the tile's 5% derates, because ``write_timing_model`` ignores them, and
-the top's repairs allow for that with derates of their own.
+``fakeram_256x64`` has no layout in the kit, so its cell is empty in the GDS.
+
+The Liberty views are timing models of the routed blocks. Their setup and hold checks are
+single figures, taken at the edge of the SDC's x4 driving cell, so every input, the clock
+included, carries a ``max_transition`` of 60 ps, and an edge within it keeps the checks close
+to what the block's own timing sees. The views carry none of the tile's 5% derates, because
+``write_timing_model`` ignores them. The top's repairs allow for that with derates of 0.85 on
+the views' delays and 1.20 on their hold checks, and a setup allowance of 40 ps on paths into
+the tiles.
 
 Known limits
 ------------
 
-* The top is not signed off yet. Five pins reach up to 331 ps at SS against 320, and one
-  shift-mode hold path from ``scan_in[16]`` misses by 0.84 ps at FF (runs/top_route_7.rst).
-* Flat timing across both levels misses setup by 14.3 ps at SS into tile 7's window
-  registers, which timing on the views meets, since the views' setup checks carry no derate.
+* Timing on the tile views reads setup into the tiles about 25 ps kinder than flat timing,
+  since the views' setup checks carry none of the tile's derates. The top's repairs keep a
+  40 ps allowance for it, and flat timing meets with +4.8 ps at SS (runs/own_checks_7.rst).
 * The routed tile's utilization is 56.4%, under the band of 57% to 58%, so the outline may
-  shrink by two double rows of the tile.
+  shrink by two double rows of the tile, to a die of 472.608 x 227.340 um.
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

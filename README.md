@@ -7,20 +7,23 @@ four symbols, and the top holds the sample history, the decision feedback, six c
 profiles in two 256x64 SRAMs and an AXI4-Lite port. The block is built as a hard macro on
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_7.png)
+![Routed top: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_8.png)
 
 ## Status
 
-The tile is signed off and the top is not yet. The tile's whole `signoff` run on its final
-database ends **SIGNOFF PASS** with all 26 checks passed (runs/tile_route_4.rst). The top's
-whole run on the views of that tile (runs/top_route_7.rst) ends **SIGNOFF FAIL** with 26 checks passed, `drc`, `ir`, `lvs`, `mutants`, `levels` and the
-new die-area goal among them, `slack` failed (one shift-mode hold path from `scan_in[16]`,
--0.84 ps at FF) and `electrical` open (five pins up to 331 ps at SS against 320). Every open item stands in `signoff/pending` with its figure.
+Both levels are signed off on one build. The tile's whole `signoff` run on its final database
+ends **SIGNOFF PASS** with 27 checks passed, `rebuilt` among them (runs/tile_route_4.rst, run
+again with the committed views in runs/top_route_8.rst), and
+the top's whole run on that tile's views ends **SIGNOFF PASS** with 30 checks passed,
+`drc`, `ir`, `lvs`, `levels`, `rebuilt` and the die-area goal among them (runs/top_route_8.rst).
+Our own checks pass on the same databases, flat timing across both levels among them, except
+the tile's routed utilization, which is under its band. Every open item stands in
+`signoff/pending` with its figure.
 
-The figures come from the tile and the top built with the flow of commit 4f6b5bc from the
-RTL of commit 0a5b5e3, with the top's ECO route stage bypassed in the recorded run, as its
-record says. Later commits change only the ECO route's retry, records, documents and the
-pending list.
+The tile's database is that of runs/tile_route_4.rst, built with the flow of commit 4f6b5bc,
+with its views written again by commit 6f32c06's `views.tcl`. The top was built with the flow of
+commit b37c568 from the RTL of commit 0a5b5e3. Commit cae1e5b changes the tile's route stage for
+its next build, which these figures do not include.
 
 RTL freeze was declared at commit fcb77a7. Since then the RTL changed once, at 0a5b5e3,
 for a reason from a report: the tile's `rtl` proof found 384 activation registers that
@@ -31,39 +34,34 @@ um (109,484 um2, under the specification's 110,000), with the tile at 49.68 x 17
 
 Closed in this pass:
 
-* The top's die area goal, with the tile's core cut to 82 double rows.
-* The tile's hold buffers. Each scan chain now finishes one clock gate's flops before it
-  moves on, and the tile's hold buffers fell from 3,100 to 1,633. Four tile trees were judged
-  at the tree stage, and none with stronger buffers was shallower (runs/tile_clock_2.rst).
-* The tile's port skew, which the new tree missed by 0.45 ps. The tile's ECO now slows the
-  root gate's early register tree by threshold swaps, and it reads 39.8 ps.
-* Flat timing's hold, now +11.1 ps at SS, since the top's repairs derate the tile views'
-  delays and checks by what flat timing showed they lack. Flat timing now also judges port
-  paths from the mean of the top's own registers, and they pass (runs/own_checks_6.rst).
-* The cause of the sixth run's slow edges and scan-link hold, a route stage that repairs slew
-  again after its hold repair, and an ECO route stage that adds repeaters, delay cells and
-  stronger drivers with an incremental route. On the sixth run's database it cleared both
-  (runs/top_eco_1.rst).
-* `make handoff` with a read-back script, the power figures split by tile, top logic and
-  SRAMs, the integration notes (doc/integration.rst) and the outcomes where requests meet
-  (doc/interface.rst).
+* The top's slow edges and hold. The ECO route stage now destroys every signal wire after its
+  edits and routes again from the guides, in 36 minutes with 0 markers, where its incremental
+  route stopped on DRT-1231. It also holds the tiles' pins and the registers' clock pins to
+  their limits. `electrical` and `slack` pass, with setup +12.6 ps at SS and hold +9.4 ps.
+* The shift-mode port hold from `scan_in[16]`, with a hold margin on the scan inputs in the flow.
+* Flat timing's setup, now +4.8 ps at SS, with every session passing. The views' setup and
+  hold checks are single figures taken at a sharp edge, and a 142 ps edge at a tile pin cost
+  70 ps inside the tile. The views now limit every tile input to 60 ps, which took the gap on
+  the worst path from about 97 ps to 25.5 ps, and the repairs and the threshold ECO take a
+  40 ps setup allowance into the tiles for the derates that the views leave out
+  (runs/own_checks_7.rst).
+* Port budgets in the flow's routed sessions, which counted from a register picked before any
+  parasitics were read, 51 ps from the mean that sign-off counts from.
+* The hand-off views of both levels are committed under `views/`, each naming its generator,
+  and sign-off's `rebuilt` check compares them with the ones just built, 5 of 5 at each level.
 
 Open:
 
-* The top's `electrical` and `slack` items. Five pins reach up to 331 ps at SS against 320,
-  because the recorded run bypasses the ECO route stage. Its incremental route stopped twice
-  on DRT-1231 at pins next to new cells and was still running when the run had to start. One
-  shift-mode hold path from `scan_in[16]` misses by 0.84 ps at FF, a port path that the ECO
-  route does not treat.
-* Flat timing's setup, -14.3 ps at SS into tile 7's window registers, which the view-based top
-  meets. The views' setup checks carry no derate either.
-* The routed tile's utilization, 56.4% against the band of 57% to 58%. The gate-grouped chains
-  took 80 um2 of hold buffers out after the core was sized. On these cells 80 double rows give
-  57.8%, which changes the die to about 472.6 x 227.3 um.
-* The top's hold buffers rose from 3,725 to 4,227. The scan links lost theirs, and the new
-  margins for flat timing and their use at the tree added more (runs/top_route_7.rst).
-* The top's Liberty view has no arc for `cfg_clk_out`, and the hand-off views were not built
-  from these databases.
+* The routed tile's utilization, 56.4% against the band of 57% to 58%. An 80-row tile
+  (runs/tile_route_5.rst) came to 57.6% but failed `electrical` on five pins up to 342 ps, from
+  a route stage that repaired slew only before its hold repair.
+  A second 80-row build with the route fix of commit cae1e5b passes `electrical` and `slack`
+  in its whole sign-off run; the top has not been built on it.
+* The top's hold buffers rose to 5,047 from 4,227, most on the sample inputs and out of the
+  tiles (runs/own_checks_7.rst). The repair logs account for 3,132 of them, and we have not
+  traced the rest.
+* Release 1.0 has not been made. Its views, the read-back and the documents are in place.
+* The top's Liberty view has no arc for `cfg_clk_out`.
 * Two mutants survive that no port shows: tile 99 (the `!reset` term of
   `hidden_valid_copy`, equivalent at the tile's ports) and top 99 (`output_valid` of tile 6
   stuck at 1, masked by the AND of all eight tiles). The model's tile departs from the
@@ -72,36 +70,36 @@ Open:
 ## Targets and results
 
 The figures of both levels are from their whole sign-off runs, recorded in runs/signoff.csv,
-and from our own checks on the same databases (runs/own_checks_6.rst). Tile figures are of
-commit 1ade261's record, top figures of the commit that added runs/top_route_7.rst.
+and from our own checks on the same databases (runs/own_checks_7.rst). Tile figures are of
+commit 1ade261's build, top figures of commit b37c568's.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput | 32 symbols per valid cycle | 32 | top sign-off bench, runs/top_route_7.rst |
-| latency, every decision | at most 20 cycles | 10 | top sign-off bench, runs/top_route_7.rst |
-| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/tile_route_4.rst, runs/top_route_7.rst |
-| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | runs/tile_route_4.rst, runs/top_route_7.rst |
+| throughput | 32 symbols per valid cycle | 32 | top sign-off bench, runs/top_route_8.rst |
+| latency, every decision | at most 20 cycles | 10 | top sign-off bench, runs/top_route_8.rst |
+| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst |
+| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | runs/tile_route_4.rst, runs/top_route_8.rst |
 | coverage | 90% lines and branches | 100% and 100% | runs/tile_route_4.rst |
 | tile cells | about 27,000 | 28,409 synthesized, 31,765 routed | runs/tile_route_4.rst |
-| top cells | about 10,000 | 11,592 routed | runs/top_route_7.rst |
+| top cells | about 10,000 | 13,544 routed | runs/top_route_8.rst |
 | tile setup at SS, 1.0 GHz | slack not negative | +9.5 ps | runs/tile_route_4.rst |
 | tile hold at FF | slack not negative | +6.8 ps | runs/tile_route_4.rst |
 | tile port skew | at most 50 ps | 39.8 ps at SS | runs/tile_route_4.rst |
-| top setup at SS | slack not negative | +21.3 ps | runs/top_route_7.rst |
-| top hold | slack not negative | -0.84 ps at FF in shift, one port path | runs/top_route_7.rst |
-| top slew | at most 320 ps | 331 ps at SS, five pins over | runs/top_route_7.rst |
-| flat timing | slack not negative | hold between registers +11.1 ps at SS and +1.9 ps at FF, setup -14.3 ps at SS into tile 7, port hold -0.8 ps at FF in shift | runs/own_checks_6.rst |
-| router markers | none | 0 at both levels | runs/tile_route_4.rst, runs/top_route_7.rst |
+| top setup at SS | slack not negative | +12.6 ps | runs/top_route_8.rst |
+| top hold | slack not negative | +9.4 ps | runs/top_route_8.rst |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met | runs/top_route_8.rst |
+| flat timing | slack not negative | setup +4.8 ps at SS, hold +11.1 ps at SS and +6.8 ps at FF, port paths +13.7 ps at worst | runs/own_checks_7.rst |
+| router markers | none | 0 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst |
 | tile DRC | no class beyond a stock block's | pass | runs/tile_route_4.rst |
-| top DRC | no class beyond a stock block's | pass on 231 of 1,152 windows | runs/top_route_7.rst |
+| top DRC | no class beyond a stock block's | pass on 231 of 1,152 windows | runs/top_route_8.rst |
 | static IR drop, tile | 1.0% | 0.30% (2.09 mV) | runs/tile_route_4.rst |
-| static IR drop, top | 2.0% | 1.75% VDD, 1.82% VSS | runs/top_route_7.rst |
-| die area | at most 110,000 um2 | 109,484 um2 (472.608 x 231.660 um) | runs/top_route_7.rst |
-| routed tile utilization | 57% to 58% | 56.4% | runs/own_checks_6.rst |
-| keep-out | no cells, no signal wires | none of either | runs/own_checks_6.rst |
-| SLVT share | at most 28% | 2.1% of the block | runs/own_checks_6.rst |
-| flops behind clock gates | at least 90% | 94.9% of the block | runs/own_checks_6.rst |
-| idle and line-rate power | at most 15% and 90% of full load | idle 6.9%, line rate 85.8% (11.11, 138.32 and 161.19 mW of standard cells, TT) | runs/own_checks_6.rst |
+| static IR drop, top | 2.0% | 1.69% VDD, 1.68% VSS | runs/top_route_8.rst |
+| die area | at most 110,000 um2 | 109,484 um2 (472.608 x 231.660 um) | runs/top_route_8.rst |
+| routed tile utilization | 57% to 58% | 56.4% | runs/own_checks_7.rst |
+| keep-out | no cells, no signal wires | none of either | runs/own_checks_7.rst |
+| SLVT share | at most 28% | 2.2% of the block | runs/own_checks_7.rst |
+| flops behind clock gates | at least 90% | 94.9% of the block | runs/own_checks_7.rst |
+| idle and line-rate power | at most 15% and 90% of full load | idle 6.9%, line rate 85.8% (11.26, 139.24 and 162.24 mW of standard cells, TT) | runs/own_checks_7.rst |
 
 ## Layout of the repository
 
@@ -137,14 +135,15 @@ with its self-test, and it ends with a line of passed and failed steps.
 ## Building
 
 `make tile-place` and `make top-place` build the placed levels. `make signoff` takes both
-levels from a clean checkout to GDS, runs `signoff` at the tile and then at the top, then our
-own checks (flat timing, scan shift, the targets, the three power figures and the hold-buffer
-report), and then `make handoff` and its read-back, `make handoff-check`. It ends with a list
-of the steps that failed. It takes hours, so it runs outside CI. On eight to ten threads the
-tile's route took 105 minutes and the top's 30, the top's ECO route stage up to an hour when
-it has something to repair, and the top's drc about 55 minutes beside other runs.
+levels from a clean checkout to GDS, builds each level's hand-off views and runs `signoff` on
+it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
+figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
+ends with a list of the steps that failed. It takes hours, so it runs outside CI. On eight
+threads beside another run of eight, the tile's route took about 95 minutes, the top's 40 and
+its ECO route stage 36 when it has something to repair, and the top's drc about 55 minutes.
 
-`make handoff SIGNOFF_COMMIT=COMMIT` writes the hand-off views of both levels into
-`build/handoff/` from the final databases: GDS, LEF, Liberty at SS and FF, netlists, SPEF and
-stand-alone SDC for each mode, whose port budgets are the figures of the sign-off run that
-the commit names. Build results go to `build/`, which is not committed.
+`make handoff` writes the hand-off views of both levels into `build/handoff/` from the final
+databases: GDS, LEF, Liberty at SS and FF, netlists, SPEF and stand-alone SDC for each mode,
+whose port budgets are the figures of the sign-off run that they name. `make views-commit`
+copies the text views under `views/`, where each level's sign-off run compares them with the
+ones just built. Build results go to `build/`, which is not committed.
