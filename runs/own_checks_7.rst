@@ -117,3 +117,14 @@ all                                     4,227              5,047
 We did not trace the growth. The sample inputs' budget of 0 ps from the mean meets registers
 that the derates of 5% spread over about 75 ps at a 750 ps tree, which is the class's cause, and
 the tile views' early derate of 0.85 asks more delay out of the tiles.
+
+Hand-off read-back
+------------------
+
+``make handoff-check`` read back the views that ``make handoff`` wrote from these databases, the
+ones committed under ``views/``: LEF and Liberty in OpenROAD, the GDS in KLayout, and each netlist
+with its SPEF and SDC in OpenSTA at both corners::
+
+    PASS gds nne_tile: top cell nne_tile, 49.68 x 179.28 um as the LEF
+    PASS budgets lualaba_nne shift: 950 port delays and every other command as in /work/main/build/lualaba_nne/signoff_full/timing/shift/SS/effective.sdc
+    CHECK hand-off read-back: 20 of 20 views pass

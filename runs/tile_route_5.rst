@@ -30,13 +30,44 @@ gives the tile's route stage a 20% slew margin and a second repair after the hol
 the top's has, and reads the constraints again once the routes' parasitics are in (see
 runs/top_route_8.rst for the port budgets).
 
-=============================== ====================== ======================
-figure                          runs/tile_route_4.rst  first 80-row build
-=============================== ====================== ======================
-core                            47.52 x 177.12 um      47.52 x 172.80 um
-routed utilization              56.4%                  57.6%
-hold buffers, tree and route    1,633                  1,661
-setup at SS, hold at FF         +9.5 ps, +6.8 ps       +7.1 ps, +5.3 ps
-slew at SS, worst               within 320 ps          342 ps, 5 pins over
-detailed route                  90 minutes             82 minutes
-=============================== ====================== ======================
+Second build
+------------
+
+The route stage ran again with the flow of commit cae1e5b, the same one-line outline change
+and the same database from the tree stage. Its two slew repairs inserted 29 buffers in 15 nets
+the second time, and the second hold repair 1 buffer. Setup read -20.3 ps at global route,
+-1.2 ps after repair and +6.6 ps routed. Detailed routing took 87 minutes and ended with 0
+markers, and the flow reports a design area of 4,735 um2. The views, the hand-off views under
+that build's own ``views/`` and the whole sign-off run followed::
+
+    PASS  electrical   13 of 13 items passed, 305 s
+    PASS  slack        30 of 30 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 1307 s
+    SIGNOFF PASS nne_tile: 27 passed; not applicable: frozen, macros, antenna, levels, goals, faults, record
+
+Slew at SS now reaches 286.8 ps at worst, on a clock gate's enable. Sign-off reads a
+utilization of 57.7%, setup +6.9 ps at SS, hold +5.9 ps at FF, port skew 35.5 ps, 11.540 mW
+and a drop of 0.27%.
+
+=============================== ====================== ====================== ======================
+figure                          runs/tile_route_4.rst  first 80-row build     second 80-row build
+=============================== ====================== ====================== ======================
+core                            47.52 x 177.12 um      47.52 x 172.80 um      47.52 x 172.80 um
+utilization, sign-off           not recorded           57.6%                  57.7%
+setup at SS, hold at FF         +9.5 ps, +6.8 ps       +7.1 ps, +5.3 ps       +6.9 ps, +5.9 ps
+slew at SS, worst               within 320 ps          342 ps, 5 pins over    286.8 ps
+detailed route                  90 minutes             82 minutes             87 minutes
+verdict                         SIGNOFF PASS           SIGNOFF FAIL           SIGNOFF PASS
+=============================== ====================== ====================== ======================
+
+What went unchecked
+-------------------
+
+The top has not been built on this tile, so its die of 472.608 x 227.340 um, its timing on
+these views and flat timing across both levels are not known yet. The bump points for that die
+were printed from a floorplan of the top on the first build's views and are not committed. The
+repository still sets the 82-row outline, since the signed-off top and its views are built on
+that tile. The record's figures need the one-line change ``set core_height 172.80`` in
+``flow/nne_tile/floorplan.tcl`` on commit cae1e5b, and a build folder of their own. No layout
+picture was made of either build. The sign-off runs' figures went to that build's own
+``runs/signoff.csv``, not this one.

@@ -55,8 +55,8 @@ Open:
 * The routed tile's utilization, 56.4% against the band of 57% to 58%. An 80-row tile
   (runs/tile_route_5.rst) came to 57.6% but failed `electrical` on five pins up to 342 ps, from
   a route stage that repaired slew only before its hold repair.
-  A second 80-row build with the route fix of commit cae1e5b passes `electrical` and `slack`
-  in its whole sign-off run; the top has not been built on it.
+  A second 80-row build with the route fix of commit cae1e5b ends SIGNOFF PASS at 57.7%, but
+  the top has not been built on it, so the repository keeps the 82-row outline for now.
 * The top's hold buffers rose to 5,047 from 4,227, most on the sample inputs and out of the
   tiles (runs/own_checks_7.rst). The repair logs account for 3,132 of them, and we have not
   traced the rest.
