@@ -74,22 +74,30 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command at each level, then our
 # own checks. The tile's views are made in a make of their own, which then sees the final
 # database. Each level's hand-off views come before its sign-off run, whose rebuilt check
-# compares them with views/, and their read-back comes last. Each step runs whatever failed
-# before it, and the last line lists the misses.
+# compares them with views/, and their read-back comes last. The tile's sign-off run goes
+# alongside the top's flow, and our own checks alongside each other, each with its log in
+# build/logs. Each step runs whatever failed before it, and the last line lists the misses.
+# SIGNOFF_FLAGS=--release gives both sign-off runs the release bars.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := flat-timing scan-shift targets power-targets hold-buffers
 signoff:
-	@failed=""; \
-	run() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
+	@mkdir -p build/logs; rm -f build/logs/signoff.failed; \
+	run() { echo "=== $$*"; "$$@" || echo "[$$*]" >> build/logs/signoff.failed; }; \
 	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) final; \
 	run $(MAKE) -f flow/Makefile BLOCK=nne_tile THREADS=$(SIGNOFF_THREADS) views; \
 	run $(MAKE) handoff-tile; \
-	run $(SIGNOFF) run signoff/nne_tile.toml -j $(SIGNOFF_THREADS) --out build/nne_tile/signoff_full; \
+	run $(SIGNOFF) run signoff/nne_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/nne_tile/signoff_full > build/logs/signoff_nne_tile.log 2>&1 & \
 	run $(MAKE) -f flow/Makefile BLOCK=lualaba_nne THREADS=$(SIGNOFF_THREADS) final gds; \
 	run $(MAKE) handoff-top; \
-	run $(SIGNOFF) run signoff/lualaba_nne.toml -j $(SIGNOFF_THREADS) --out build/lualaba_nne/signoff_full; \
-	for check in flat-timing scan-shift targets power-targets hold-buffers; do run $(MAKE) $$check; done; \
+	wait; tail -3 build/logs/signoff_nne_tile.log; \
+	run $(SIGNOFF) run signoff/lualaba_nne.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/lualaba_nne/signoff_full; \
+	for check in $(OWN_CHECKS); do run $(MAKE) $$check > build/logs/$$check.log 2>&1 & done; \
+	wait; for check in $(OWN_CHECKS); do echo "=== $$check"; tail -5 build/logs/$$check.log; done; \
 	run $(MAKE) handoff-check; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s build/logs/signoff.failed ]; then echo "signoff: failed:" $$(cat build/logs/signoff.failed); exit 1; fi; \
 	echo "signoff: every step passed"
 
 # our own checks of the targets that sign-off does not measure

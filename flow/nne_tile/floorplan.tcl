@@ -4,12 +4,13 @@ source flow/common/floorplan.tcl
 source flow/common/pdn.tcl
 open_netlist $build_dir/1_synth.v
 
-# Outline from the routed tile's cells and taps (4,823 um2 on the routed database of the
-# 190.08 um core), so that routed utilization lands between 57% and 58%. Width is a multiple of
-# 0.432 um and height of 2.16 um, so that sites and tracks repeat on the edges.
+# Outline from the routed tile's cells and taps, so that routed utilization lands between 57%
+# and 58%. A core of 80 steps of 2.16 um came to 57.7% on the routed tile and 82 steps to
+# 56.4%. Width is a multiple of 0.432 um and height of 2.16 um, so that sites and tracks repeat
+# on the edges.
 set margin 1.08
 set core_width 47.52
-set core_height 177.12
+set core_height 172.80
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 make_core [list 0 0 $die_width $die_height] \
