@@ -47,6 +47,7 @@ set short_wire 20.0
 set weak_driver 150.0
 # Hold targets in ps, and the setup slack that a delay cell must leave
 set hold_target 5.0
+set sample_hold_target 15.0
 set setup_floor 60.0
 set repair_buffer BUFx4_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_R
@@ -102,8 +103,11 @@ proc slew_misses {target tile_target clock_target} {
 # Hold endpoints under the target, launched and captured by clk at the fast corner. With both
 # corners loaded, cfg_clk gets one corner's latency up to the clock mux at both, so its hold
 # misses here are ones that sign-off, one corner at a time, does not see.
-proc hold_misses {target} {
-  global corner_fast
+# Sign-off's shift mode counts the sample inputs from a mean about 20 ps earlier than func's, and
+# read hold 8 ps worse there than func at the slow corner, so their endpoints keep a target of
+# their own at that corner.
+proc hold_misses {target {sample_target ""}} {
+  global corner_fast corner_slow
   set misses {}
   foreach end [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 \
                  -endpoint_path_count 1 -scenes $corner_fast] {
@@ -113,9 +117,16 @@ proc hold_misses {target} {
     if {[get_full_name $launch] ne "clk" || [get_full_name $capture] ne "clk"} continue
     set pin [$end pin]
     if {[$pin is_top_level_port]} continue
-    lappend misses [list $pin [$end slack]]
+    dict set misses [get_full_name $pin] [list $pin [$end slack]]
   }
-  return $misses
+  if {$sample_target ne ""} {
+    foreach end [find_timing_paths -from [get_ports s_axis_smp_*] -path_delay min -slack_max $sample_target \
+                   -group_path_count 200 -endpoint_path_count 1 -scenes $corner_slow] {
+      set pin [$end pin]
+      if {![dict exists $misses [get_full_name $pin]]} { dict set misses [get_full_name $pin] [list $pin [$end slack]] }
+    }
+  }
+  return [dict values $misses]
 }
 
 # The next stronger drive of the same cell and flavour
@@ -152,16 +163,78 @@ proc insert_near {buffer pins x y kind} {
   return $inst
 }
 
+# Registers on the sample and decision ports, as the tree stage finds them
+proc port_register_clock_pins {} {
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports s_axis_smp_*] -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max 1e6 -scenes $::corner_slow] {
+    set end [$path pin]
+    if {[get_property $end lib_pin_name] ne "D"} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { dict set pins [get_full_name $pin] $pin }
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports m_axis_dec_*] -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max 1e6 -scenes $::corner_slow] {
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set pins [get_full_name $pin] $pin
+        break
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $::corner_slow]]
+}
+
+proc report_port_registers {label pins} {
+  set mean [mean_clock_arrival clk $::corner_slow]
+  set times [lmap pin $pins { clock_arrival $pin }]
+  puts [format "ECO route: %s, %d port registers from %.1f to %.1f ps, mean of all registers %.1f ps" \
+    $label [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+}
+
 # Timing before
 report_stage 5_eco_route_before
 puts [format "ECO route: worst hold slack %.1f ps at %s" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner_fast]
 set slew_list [slew_misses $slew_target $tile_slew_target $clock_slew_target]
-set hold_list [hold_misses $hold_target]
-puts "ECO route: [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under $hold_target ps"
+set hold_list [hold_misses $hold_target $sample_hold_target]
+puts "ECO route: [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under $hold_target ps at FF or $sample_hold_target ps from the sample inputs at SS"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
 foreach entry $hold_list { puts [format "  hold %s %.1f ps" [get_full_name [lindex $entry 0]] [sta::time_sta_ui [lindex $entry 1]]] }
 
-if {![llength $slew_list] && ![llength $hold_list]} {
+# Sign-off holds the port registers within 50 ps of the mean arrival of all registers, which the
+# tree stage centres them on with placement's parasitics. Routed, the sample registers under
+# some clock gates drift past it, so leaf nets of early ones go behind a delay buffer, and late
+# ones leave a delay buffer that the tree stage put ahead of them. In shift the mean falls by
+# about 55 ps, since the AXI4-Lite registers join clk, so a late sample register also loses
+# hold from its input there.
+set port_tolerance 25.0
+set port_pins [port_register_clock_pins]
+report_port_registers "before" $port_pins
+set port_mean [mean_clock_arrival clk $corner_slow]
+set early_nets {}
+set late_pins {}
+foreach pin $port_pins {
+  set arrival [clock_arrival $pin]
+  set iterm [db_pin $pin]
+  if {$arrival < $port_mean - $port_tolerance} {
+    dict lappend early_nets [[$iterm getNet] getName] $iterm
+  } elseif {$arrival > $port_mean + $port_tolerance} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match clock_port_delay_* [[$driver getInst] getName]]} {
+      lappend late_pins $iterm
+    }
+  }
+}
+puts "ECO route: [dict size $early_nets] clock nets of early port registers, [llength $late_pins] late port registers behind a delay buffer"
+
+if {![llength $slew_list] && ![llength $hold_list] && ![dict size $early_nets] && ![llength $late_pins]} {
   file copy -force $input $output
   puts "ECO route: nothing to repair, 5_eco.odb passes through unchanged"
   exit
@@ -172,11 +245,59 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 read_guides $build_dir/5_route.guide
 global_route -start_incremental
 
+# Port registers' clocks
+set port_buffer BUFx8_ASAP7_75t_L
+set port_added 0
+dict for {name iterms} $early_nets {
+  set source [$block findNet $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] eco_port_delay_$port_added]
+  set net [odb::dbNet_create $block eco_port_delay_${port_added}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  note_edit $buffer
+  incr port_added
+  puts "ECO route: [$buffer getName] ahead of [llength $iterms] port registers on $name"
+}
+foreach iterm $late_pins {
+  set delay [[net_driver [$iterm getNet]] getInst]
+  set input [[$delay findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  note_edit [$iterm getInst]
+  puts "ECO route: [iterm_name $iterm] moved ahead of [$delay getName] to [$input getName]"
+}
+# A delay buffer left with no load goes.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![string match clock_port_delay_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1} { lappend unloaded $inst }
+}
+foreach inst $unloaded {
+  set output [[$inst findITerm Y] getNet]
+  puts "ECO route: [$inst getName] has no load left and is removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+if {$port_added || [llength $late_pins]} { report_port_registers "after the clock edits" $port_pins }
+
 # Hold first, while every net still has its routed parasitics. A net that an edit touches loses
 # them and reads fast, so the hold misses that a slew buffer may bring are judged after routing.
 # A delay cell goes in front of each endpoint where setup leaves room for it.
 for {set round 1} {$round <= 2} {incr round} {
-  set hold_list [hold_misses $hold_target]
+  set hold_list [hold_misses $hold_target $sample_hold_target]
   if {![llength $hold_list]} break
   set count 0
   foreach entry $hold_list {
@@ -237,6 +358,19 @@ dict for {name loads} $slew_nets {
   set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set length [microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
+  # The tree stage puts a tile's clock delay buffer at the tile's origin, and legalization moved
+  # tile 2's west of the SRAM beside it, 38 um from the pin. Such a buffer moves under the pin,
+  # which puts the wire ahead of it on the trunk.
+  set tile_clock [expr {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isBlock]
+                        && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 2}]
+  if {$tile_clock && $length > $short_wire && ![[$driver_inst getMaster] isSequential]} {
+    $driver_inst setLocation $load_x [expr {$load_y - [ord::microns_to_dbu 3.0]}]
+    $driver_inst setPlacementStatus PLACED
+    note_edit $driver_inst
+    puts [format "ECO route: %s moved under %s, %.0f um from it" [$driver_inst getName] \
+      [iterm_name [lindex $loads 0]] $length]
+    continue
+  }
   if {$length > $long_wire || (!$fixed && $length > $short_wire)} {
     set inst [insert_near $repair_buffer $loads [expr {($driver_x + $load_x) / 2}] \
       [expr {($driver_y + $load_y) / 2}] slew]
@@ -265,6 +399,12 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
+if {[info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "plan"} {
+  estimate_parasitics -placement
+  report_port_registers "planned, placement parasitics on every net" $port_pins
+  report_stage 5_eco_route_planned
+  exit
+}
 
 # Every signal wire is routed again from the guides. An incremental detailed route stopped on
 # DRT-1231 at pins beside new cells, on nets that the ECO had not touched, and took an hour
@@ -334,9 +474,10 @@ read_routed_parasitics 5_eco_route $corners
 report_stage 5_eco_route
 puts [format "ECO route: worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set slew_list [slew_misses $slew_target $tile_slew_target $clock_slew_target]
-set hold_list [hold_misses 0.0]
+set hold_list [hold_misses 0.0 0.0]
 puts "ECO route: after routing, [llength $slew_list] pins over $slew_target ps, [llength $hold_list] clk hold endpoints under 0 ps"
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
 foreach entry $hold_list { puts [format "  hold %s %.1f ps" [get_full_name [lindex $entry 0]] [sta::time_sta_ui [lindex $entry 1]]] }
+report_port_registers "after routing" $port_pins
 report_check_types -max_slew -violators -digits 1
 report_cell_mix
