@@ -66,8 +66,8 @@ runs/.
    * - CL-1
      - The tile outline from the scan netlist's area times 1.24 came out at about 1.13 on the routed tile, so the routed tile held 53.4% and left its north eighth empty.
      - moderate
-     - The core is sized from the routed tile's own cells and taps, 82 double rows (177.12 um), and the targets script and the floorplan check judge the band of 57% to 58%.
-     - runs/tile_route_4.rst, and the two checks' self-tests on each side of the band
+     - The core is sized from the routed tile's own cells and taps, 80 double rows (172.80 um), where the routed tile holds 57.7%, and the targets script and the floorplan check judge the band of 57% to 58%.
+     - runs/tile_route_5.rst, and the two checks' self-tests on each side of the band
    * - CL-2
      - Two nets of the top reached 396 and 331 ps at SS against 320, because slew was repaired only before the hold repair moved their cells.
      - moderate
@@ -108,6 +108,26 @@ runs/.
      - moderate
      - The tile's route stage repairs slew with a 20% margin, and again after the hold repair, as the top's does.
      - runs/tile_route_5.rst
+   * - CL-10
+     - The tree stage's ``insert_clock_delay`` creates each tile's clock delay buffer at the tile's origin, and legalisation moved tile 2's 38 um from its clock pin, which then read 93.1 ps at SS against 60.
+     - moderate
+     - The ECO route stage moves a tile clock delay buffer that lies more than 20 um from its pin to just below the pin. The tree stage still creates it at the origin.
+     - runs/top_route_9.rst, second pass not yet signed off
+   * - CL-11
+     - The port registers were centred on the mean at the tree stage, with placement parasitics, and the routed top read port skew 56.7 ps at SS against 50.
+     - moderate
+     - The ECO route stage measures the port registers on the routed parasitics and delays or advances those more than 25 ps from the mean.
+     - runs/top_route_9.rst, second pass not yet signed off
+   * - CL-12
+     - Sign-off times shift from its own mean, about 20 ps earlier than func's, so the sample inputs' hold read -6.1 ps in shift at SS while the flow judged them in func.
+     - moderate
+     - The ECO route stage repairs every endpoint reached from the sample inputs to 15 ps of hold at SS.
+     - runs/top_route_9.rst, second pass not yet signed off
+   * - CL-13
+     - The hold repair's logs reported 47% to 62% of the hold buffers it made, since the installed OpenROAD resets its count when it rolls back a buffer, which also disables ``-max_buffer_percent``.
+     - minor
+     - The hold-buffer report counts the database's cells and never reads the logs.
+     - runs/top_hold_buffers_1.rst
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

@@ -9,25 +9,28 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-Both levels are signed off, and the figures below come from their whole sign-off runs
-(runs/tile_route_4.rst and runs/top_route_8.rst). The limits that are still open are listed at
-the end.
+The outline, pins and bumps below are those of the 80-row tile and the top built on it
+(runs/tile_route_5.rst and runs/top_route_9.rst). That top is not signed off yet. The drop,
+power and flat-timing figures come from the last build that both levels signed off, on the
+82-row tile with a die 4.32 um taller (runs/tile_route_4.rst, runs/top_route_8.rst and
+runs/own_checks_7.rst), and will be measured again on the 80-row build. The limits that are
+still open are listed at the end.
 
 Outline
 -------
 
-The outline is frozen at 472.608 x 231.660 um (109,484 um2), with tiles of 49.68 x 179.28 um.
+The outline is frozen at 472.608 x 227.340 um (107,442 um2), with tiles of 49.68 x 174.96 um.
 
 ======================== ==========================================================
 item                     value
 ======================== ==========================================================
-die                      472.608 x 231.660 um, origin at the south-west corner
+die                      472.608 x 227.340 um, origin at the south-west corner
 core                     2.16 um inside the die on every side
-tiles                    eight of 49.68 x 179.28 um at a pitch of 54.0 um, ``u_tile_t`` at
+tiles                    eight of 49.68 x 174.96 um at a pitch of 54.0 um, ``u_tile_t`` at
                          x = 12.528 + 54t um, y = 50.22 um, orientation R0
 SRAMs                    16.72 x 42.0 um, flush with the south core edge at y = 2.16 um,
                          ``u_sram_0`` at x = 110.16 um (MY), ``u_sram_1`` at x = 326.16 um (R0)
-keep-out                 25 x 25 um in the north-east corner, from (447.608, 206.660)
+keep-out                 25 x 25 um in the north-east corner, from (447.608, 202.340)
 ======================== ==========================================================
 
 The tiles stand in one row over a 48.06 um strip that holds the top's logic and both SRAMs,
@@ -38,20 +41,20 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-routed top in runs/top_route_8.rst. The west and east pins are spread evenly over their span,
+routed top in runs/top_route_9.rst. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
 edge    ports                                  layer pins    place
 ======= ====================================== ===== ======= ===================================
-west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to 229.50 um,
+west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to 225.18 um,
         ``s_axis_smp_tdata[0]`` to ``[255]``                 ``tvalid`` southmost, then
                                                              ``tdata`` in bit order, at a pitch
-                                                             of 0.885 um
+                                                             of 0.868 um
 east    ``m_axis_dec_tvalid``,                 M4    65      from y = 2.16 um to the keep-out's
-        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at 206.66 um, in the
+        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at 202.34 um, in the
                                                              same order, at a pitch of
-                                                             3.146 um
+                                                             3.080 um
 south   ``clk``, ``rst_n``, ``cfg_rst_n``,     M5    120     between the SRAMs' halos,
         ``test_mode``, ``scan_en``,                          x = 128.9 to 241.5 um
         ``cfg_clk_out``, ``s_axil_*``
@@ -102,7 +105,7 @@ SRAM's own M5 straps at half pitch shorten the feed.
 ========== ======= ======= ============================== ===============================
 net        layer   count   place                          extent
 ========== ======= ======= ============================== ===============================
-VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to 229.509 um,
+VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to 225.189 um,
                            x = 6.76 + 21.6k um, k = 0     the last one to the keep-out
                            to 21
 VDD        M9      22      1.6 um wide, 3.2 um east of    as VSS
@@ -118,11 +121,11 @@ its strap and clear of the keep-out.
 ====== ================================== ===================================
 rail   pad centres, x                     pad centres, y
 ====== ================================== ===================================
-VDD    32.36 + 43.2j um, j = 0 to 10      40.83, 90.83, 140.83 and 190.83 um
-VSS    50.76 + 43.2j um, j = 0 to 9       15.83 + 50k um, k = 0 to 4
+VDD    32.36 + 43.2j um, j = 0 to 10      38.67, 88.67, 138.67 and 188.67 um
+VSS    50.76 + 43.2j um, j = 0 to 9       13.67 + 50k um, k = 0 to 4
 ====== ================================== ===================================
 
-On the routed top of runs/top_route_8.rst this gives 44 VDD and 50 VSS bumps.
+On the routed top of runs/top_route_9.rst this gives 44 VDD and 50 VSS bumps.
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -134,7 +137,7 @@ add, the budget is split between them as follows.
 level       share     feed                                   result
 =========== ========= ====================================== =========================
 tile        1.0%      its M6 supply pins                     0.30% (2.09 mV)
-top         2.0%      the bump points on M9                  1.75% on VDD, 1.82% on VSS
+top         2.0%      the bump points on M9                  1.69% on VDD, 1.68% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -315,8 +318,11 @@ Known limits
 * Timing on the tile views reads setup into the tiles about 25 ps kinder than flat timing,
   since the views' setup checks carry none of the tile's derates. The top's repairs keep a
   40 ps allowance for it, and flat timing meets with +4.8 ps at SS (runs/own_checks_7.rst).
-* The routed tile's utilization is 56.4%, under the band of 57% to 58%, so the outline may
-  shrink by two double rows of the tile, to a die of 472.608 x 227.340 um.
+* The top on the 80-row tile is not signed off. Its first whole sign-off run failed on a tile
+  clock pin's slew, port skew and one shift hold path, and the ECO route's fixes for them have
+  not been through a whole run (runs/top_route_9.rst).
+* The tree stage creates each tile's clock delay buffer at the tile's origin, and only the ECO
+  route stage moves it under the tile's clock pin.
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

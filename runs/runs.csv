@@ -22,3 +22,4 @@ top_route_6,lualaba_nne,final,0.005,0.000,-0.002,0,0,1342.6,11153,9c7b197
 top_route_7,lualaba_nne,final,0.021,0.000,-0.001,0,0,1386.0,11592,4f6b5bc
 tile_route_5,nne_tile,final,0.007,0.000,0.005,0,0,4681.6,31650,3feeb5b
 top_route_8,lualaba_nne,final,0.013,0.000,0.009,0,0,1698.7,13544,b37c568
+top_route_9,lualaba_nne,final,0.020,0.000,-0.006,0,0,1703.6,,921673d

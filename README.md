@@ -7,60 +7,63 @@ four symbols, and the top holds the sample history, the decision feedback, six c
 profiles in two 256x64 SRAMs and an AXI4-Lite port. The block is built as a hard macro on
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_8.png)
+![Routed top of the 82-row build: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_8.png)
 
 ## Status
 
-Both levels are signed off on one build. The tile's whole `signoff` run on its final database
-ends **SIGNOFF PASS** with 27 checks passed, `rebuilt` among them (runs/tile_route_4.rst, run
-again with the committed views in runs/top_route_8.rst), and
-the top's whole run on that tile's views ends **SIGNOFF PASS** with 30 checks passed,
-`drc`, `ir`, `lvs`, `levels`, `rebuilt` and the die-area goal among them (runs/top_route_8.rst).
-Our own checks pass on the same databases, flat timing across both levels among them, except
-the tile's routed utilization, which is under its band. Every open item stands in
-`signoff/pending` with its figure.
+The repository sets the 80-row tile, with a core of 47.52 x 172.80 um in a die of 49.68 x
+174.96 um, and the top's die that follows from it, 472.608 x 227.340 um (107,443 um2 as
+sign-off reads it, under the specification's 110,000). The outline stays frozen there.
 
-The tile's database is that of runs/tile_route_4.rst, built with the flow of commit 4f6b5bc,
-with its views written again by commit 6f32c06's `views.tcl`. The top was built with the flow of
-commit b37c568 from the RTL of commit 0a5b5e3. Commit cae1e5b changes the tile's route stage for
-its next build, which these figures do not include.
+The 80-row tile is signed off. Its whole `signoff` run ends **SIGNOFF PASS** with 27 checks
+passed, at a routed utilization of 57.7%, inside the band of 57% to 58% (runs/tile_route_5.rst,
+second build, whose figures are the tile rows of runs/signoff.csv). A build of commit 921673d
+from a clean checkout gave the same final database byte for byte, and its sign-off run with
+the release bars also ended SIGNOFF PASS, with 28 checks. That build's machine was replaced
+before its top finished, and its logs went with it.
+
+The top on the 80-row tile is **not signed off**. Its first whole sign-off run ended SIGNOFF FAIL
+on three checks (runs/top_route_9.rst, the top rows of runs/signoff.csv, commit 921673d's flow):
+tile 2's clock pin at 93.1 ps against 60, port skew 56.7 ps against 50, and hold -6.1 ps in
+shift from `s_axis_smp_tdata[252]`. Commit 6241442 fixes their causes in the ECO route stage,
+and the ECO stages then read the pin under 52 ps, the port registers within 691.6 to 741.1 ps
+and hold +7.6 ps in the flow's timing, but the machine was replaced before that pass's
+sign-off run ended. `views/` holds the hand-off views of that pass (commit b5b0b17).
+
+The last build that both levels signed off is the 82-row one, at 472.608 x 231.660 um
+(runs/tile_route_4.rst and runs/top_route_8.rst, tile built with the flow of commit 4f6b5bc and
+top with that of commit b37c568). Both ended SIGNOFF PASS, and our own checks passed on it
+except the tile's utilization of 56.4% (runs/own_checks_7.rst). The table below gives its
+figures, with those of the 80-row build where they are known.
 
 RTL freeze was declared at commit fcb77a7. Since then the RTL changed once, at 0a5b5e3,
 for a reason from a report: the tile's `rtl` proof found 384 activation registers that
 differ from the RTL, because synthesis removes flops whose next state is a constant, and the
-RTL now registers only the bits that change. The die outline is frozen at 472.608 x 231.660
-um (109,484 um2, under the specification's 110,000), with the tile at 49.68 x 179.28 um
-(core 47.52 x 177.12 um).
+RTL now registers only the bits that change.
 
-Closed in this pass:
+Closed in the last passes:
 
-* The top's slow edges and hold. The ECO route stage now destroys every signal wire after its
-  edits and routes again from the guides, in 36 minutes with 0 markers, where its incremental
-  route stopped on DRT-1231. It also holds the tiles' pins and the registers' clock pins to
-  their limits. `electrical` and `slack` pass, with setup +12.6 ps at SS and hold +9.4 ps.
-* The shift-mode port hold from `scan_in[16]`, with a hold margin on the scan inputs in the flow.
-* Flat timing's setup, now +4.8 ps at SS, with every session passing. The views' setup and
-  hold checks are single figures taken at a sharp edge, and a 142 ps edge at a tile pin cost
-  70 ps inside the tile. The views now limit every tile input to 60 ps, which took the gap on
-  the worst path from about 97 ps to 25.5 ps, and the repairs and the threshold ECO take a
-  40 ps setup allowance into the tiles for the derates that the views leave out
-  (runs/own_checks_7.rst).
-* Port budgets in the flow's routed sessions, which counted from a register picked before any
-  parasitics were read, 51 ps from the mean that sign-off counts from.
-* The hand-off views of both levels are committed under `views/`, each naming its generator,
-  and sign-off's `rebuilt` check compares them with the ones just built, 5 of 5 at each level.
+* The tile's utilization band, at 57.7% on 80 double rows, with the tile's route stage
+  repairing slew with a margin and again after its hold repair (runs/tile_route_5.rst).
+* The hold-buffer count. The repair logs reported 47% to 62% of the hold buffers, because the
+  installed OpenROAD resets its count whenever it rolls back a buffer. Every hold cell comes
+  from the three `repair_timing -hold` commands of the tree and route stages
+  (runs/top_hold_buffers_1.rst).
+* On the 82-row build, the top's slow edges and hold, flat timing's setup and hold, the port
+  budgets in the flow's routed sessions and the committed hand-off views, each with its record
+  in runs/top_route_8.rst and runs/own_checks_7.rst.
 
 Open:
 
-* The routed tile's utilization, 56.4% against the band of 57% to 58%. An 80-row tile
-  (runs/tile_route_5.rst) came to 57.6% but failed `electrical` on five pins up to 342 ps, from
-  a route stage that repaired slew only before its hold repair.
-  A second 80-row build with the route fix of commit cae1e5b ends SIGNOFF PASS at 57.7%, but
-  the top has not been built on it, so the repository keeps the 82-row outline for now.
-* The top's hold buffers rose to 5,047 from 4,227, most on the sample inputs and out of the
-  tiles (runs/own_checks_7.rst). The repair logs account for 3,132 of them, and we have not
-  traced the rest.
-* Release 1.0 has not been made. Its views, the read-back and the documents are in place.
+* The top on the 80-row tile has no whole sign-off run with the ECO route of commit 6241442,
+  and flat timing, scan shift, the targets and the power figures have not run on it. A build
+  of commit b5b0b17 from a clean checkout, with the release bars, is under way.
+* Release 1.0 has not been made.
+* The tree stage creates each tile's clock delay buffer at the tile's origin, and only the ECO
+  route stage moves it under the tile's pin. The comment at `flow/lualaba_nne/clock.tcl:481`
+  still expects about 2,400 hold buffers, which is stale.
+* The top's hold buffers number 4,784 on the 80-row build, against 4,227 before the tile views'
+  derates were added. We did not try a larger hold margin at the tree stage.
 * The top's Liberty view has no arc for `cfg_clk_out`.
 * Two mutants survive that no port shows: tile 99 (the `!reset` term of
   `hidden_valid_copy`, equivalent at the tile's ports) and top 99 (`output_valid` of tile 6
@@ -69,37 +72,39 @@ Open:
 
 ## Targets and results
 
-The figures of both levels are from their whole sign-off runs, recorded in runs/signoff.csv,
-and from our own checks on the same databases (runs/own_checks_7.rst). Tile figures are of
-commit 1ade261's build, top figures of commit b37c568's.
+The figures are from whole sign-off runs and from our own checks on the same databases. The
+82-row column is the last build that both levels signed off (tile figures of commit 1ade261's
+build, top figures of commit b37c568's, own checks in runs/own_checks_7.rst). The 80-row column
+gives the tile of runs/tile_route_5.rst and the first pass of runs/top_route_9.rst, built with
+the flow of commit 921673d, whose figures runs/signoff.csv holds.
 
-| target | limit | result | run |
-|---|---|---|---|
-| throughput | 32 symbols per valid cycle | 32 | top sign-off bench, runs/top_route_8.rst |
-| latency, every decision | at most 20 cycles | 10 | top sign-off bench, runs/top_route_8.rst |
-| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst |
-| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | runs/tile_route_4.rst, runs/top_route_8.rst |
-| coverage | 90% lines and branches | 100% and 100% | runs/tile_route_4.rst |
-| tile cells | about 27,000 | 28,409 synthesized, 31,765 routed | runs/tile_route_4.rst |
-| top cells | about 10,000 | 13,544 routed | runs/top_route_8.rst |
-| tile setup at SS, 1.0 GHz | slack not negative | +9.5 ps | runs/tile_route_4.rst |
-| tile hold at FF | slack not negative | +6.8 ps | runs/tile_route_4.rst |
-| tile port skew | at most 50 ps | 39.8 ps at SS | runs/tile_route_4.rst |
-| top setup at SS | slack not negative | +12.6 ps | runs/top_route_8.rst |
-| top hold | slack not negative | +9.4 ps | runs/top_route_8.rst |
-| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met | runs/top_route_8.rst |
-| flat timing | slack not negative | setup +4.8 ps at SS, hold +11.1 ps at SS and +6.8 ps at FF, port paths +13.7 ps at worst | runs/own_checks_7.rst |
-| router markers | none | 0 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst |
-| tile DRC | no class beyond a stock block's | pass | runs/tile_route_4.rst |
-| top DRC | no class beyond a stock block's | pass on 231 of 1,152 windows | runs/top_route_8.rst |
-| static IR drop, tile | 1.0% | 0.30% (2.09 mV) | runs/tile_route_4.rst |
-| static IR drop, top | 2.0% | 1.69% VDD, 1.68% VSS | runs/top_route_8.rst |
-| die area | at most 110,000 um2 | 109,484 um2 (472.608 x 231.660 um) | runs/top_route_8.rst |
-| routed tile utilization | 57% to 58% | 56.4% | runs/own_checks_7.rst |
-| keep-out | no cells, no signal wires | none of either | runs/own_checks_7.rst |
-| SLVT share | at most 28% | 2.2% of the block | runs/own_checks_7.rst |
-| flops behind clock gates | at least 90% | 94.9% of the block | runs/own_checks_7.rst |
-| idle and line-rate power | at most 15% and 90% of full load | idle 6.9%, line rate 85.8% (11.26, 139.24 and 162.24 mW of standard cells, TT) | runs/own_checks_7.rst |
+| target | limit | 82-row build | 80-row build | runs |
+|---|---|---|---|---|
+| throughput | 32 symbols per valid cycle | 32 | 32 | top sign-off bench, runs/top_route_8.rst; runs/top_route_9.rst |
+| latency, every decision | at most 20 cycles | 10 | 10 | top sign-off bench, runs/top_route_8.rst; runs/top_route_9.rst |
+| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | pass at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
+| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | pass at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
+| coverage | 90% lines and branches | 100% and 100% | pass | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| tile cells | about 27,000 | 28,409 synthesized, 31,765 routed | 28,409 synthesized | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| top cells | about 10,000 | 13,544 routed | not recorded | runs/top_route_8.rst; runs/top_route_9.rst |
+| tile setup at SS, 1.0 GHz | slack not negative | +9.5 ps | +6.9 ps | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| tile hold at FF | slack not negative | +6.8 ps | +5.9 ps | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| tile port skew | at most 50 ps | 39.8 ps at SS | 35.5 ps at SS | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| top setup at SS | slack not negative | +12.6 ps | +19.6 ps, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
+| top hold | slack not negative | +9.4 ps | -6.1 ps in shift at SS, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met | `u_tile_2/clk` 93.1 ps against 60, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
+| flat timing | slack not negative | setup +4.8 ps at SS, hold +11.1 ps at SS and +6.8 ps at FF, port paths +13.7 ps at worst | not run | runs/own_checks_7.rst |
+| router markers | none | 0 at both levels | 0 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
+| tile DRC | no class beyond a stock block's | pass | pass | runs/tile_route_4.rst; runs/tile_route_5.rst |
+| top DRC | no class beyond a stock block's | pass on 231 of 1,152 windows | pass, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
+| static IR drop, tile | 1.0% | 0.30% (2.09 mV) | 0.27% | runs/tile_route_4.rst; runs/top_route_9.rst |
+| static IR drop, top | 2.0% | 1.69% VDD, 1.68% VSS | pass, figure not kept | runs/top_route_8.rst; runs/top_route_9.rst |
+| die area | at most 110,000 um2 | 109,484 um2 (472.608 x 231.660 um) | 107,443 um2 (472.608 x 227.340 um) | runs/top_route_8.rst; runs/top_route_9.rst |
+| routed tile utilization | 57% to 58% | 56.4% | 57.7% | runs/own_checks_7.rst; runs/tile_route_5.rst |
+| keep-out | no cells, no signal wires | none of either | not run | runs/own_checks_7.rst |
+| SLVT share | at most 28% | 2.2% of the block | not run | runs/own_checks_7.rst |
+| flops behind clock gates | at least 90% | 94.9% of the block | not run | runs/own_checks_7.rst |
+| idle and line-rate power | at most 15% and 90% of full load | idle 6.9%, line rate 85.8% (11.26, 139.24 and 162.24 mW of standard cells, TT) | not run | runs/own_checks_7.rst |
 
 ## Layout of the repository
 
