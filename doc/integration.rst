@@ -321,8 +321,6 @@ Known limits
 * The top on the 80-row tile is not signed off. Its first whole sign-off run failed on a tile
   clock pin's slew, port skew and one shift hold path, and the ECO route's fixes for them have
   not been through a whole run (runs/top_route_9.rst).
-* The tree stage creates each tile's clock delay buffer at the tile's origin, and only the ECO
-  route stage moves it under the tile's clock pin.
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

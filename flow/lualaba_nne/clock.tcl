@@ -299,6 +299,11 @@ foreach pin $tile_pins {
   for {set added 0} {$added < 24} {incr added} {
     if {$tile_target - [pin_arrival $pin] < $buffer_delay / 2} break
     insert_clock_delay $pin $delay_buffer clock_trunk_${name}_delay_$added
+    # insert_clock_delay leaves the buffer at the tile's origin, which put tile 2's 38 um from
+    # its pin once legalized beside the SRAM. It goes just under the pin instead.
+    lassign [center $pin] pin_x pin_y
+    place_near [$block findInst clock_trunk_${name}_delay_$added] $pin_x \
+      [expr {$pin_y - [ord::microns_to_dbu 3.0]}]
     legalize
   }
 }
@@ -478,8 +483,8 @@ foreach pin $macro_clocks {
 
 source flow/lualaba_nne/margins.tcl
 repair_timing -setup -repair_tns 100 -setup_margin 10
-# The scan links take about 2,400 hold buffers here, near the default limit of a fifth of
-# the cells.
+# About 4,000 hold buffers go in here. The repair's own count, which -max_buffer_percent
+# reads, restarts from zero at every rolled-back buffer, so its log reports fewer.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

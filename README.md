@@ -59,9 +59,11 @@ Open:
   and flat timing, scan shift, the targets and the power figures have not run on it. A build
   of commit b5b0b17 from a clean checkout, with the release bars, is under way.
 * Release 1.0 has not been made.
-* The tree stage creates each tile's clock delay buffer at the tile's origin, and only the ECO
-  route stage moves it under the tile's pin. The comment at `flow/lualaba_nne/clock.tcl:481`
-  still expects about 2,400 hold buffers, which is stale.
+* The tree stage now places the tiles' clock delay buffers under their pins, which
+  brought the tile pins from about 20 ps late to within 6.3 ps of their target and added 212
+  hold cells there (runs/top_clock_3.rst). Only the tree stage has run with it, and the views
+  under `views/` are of the top built before it, so `rebuilt` will fail until they are written
+  again.
 * The top's hold buffers number 4,784 on the 80-row build, against 4,227 before the tile views'
   derates were added. We did not try a larger hold margin at the tree stage.
 * The top's Liberty view has no arc for `cfg_clk_out`.
