@@ -112,7 +112,7 @@ runs/.
      - The tree stage's ``insert_clock_delay`` creates each tile's clock delay buffer at the tile's origin, and legalisation moved tile 2's 38 um from its clock pin, which then read 93.1 ps at SS against 60.
      - moderate
      - The tree stage places each tile clock delay buffer 3 um below the tile's clock pin, and the ECO route stage moves one that lies more than 20 um from its pin.
-     - runs/top_clock_3.rst (tree stage only) and runs/top_route_9.rst, not yet signed off
+     - runs/top_clock_3.rst (tree stage and global route) and runs/top_route_9.rst, not yet signed off
    * - CL-11
      - The port registers were centred on the mean at the tree stage, with placement parasitics, and the routed top read port skew 56.7 ps at SS against 50.
      - moderate

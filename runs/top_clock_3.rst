@@ -38,10 +38,34 @@ trunk aimed for. With the buffers at the pins the tiles now meet the target the 
 paths out of the tiles launch about 15 ps earlier, and the tree's hold repair adds 212 cells
 for them. Setup and the port registers do not move.
 
+At global route
+---------------
+
+Both scratch builds then ran the route stage as far as its second repair at global route. The
+build without the change repeated the 80-row build's repair logs (235 and 79 hold buffers),
+and we stopped it there. Its last report and that of the build with the change::
+
+    without   5_global_repaired: worst setup slack -27.8 ps, total negative slack -337.9 ps
+    with      5_global_repaired: worst setup slack -24.0 ps, total negative slack -49.0 ps
+
+================================== ===================== =====================
+figure at global route             without the change    with it
+================================== ===================== =====================
+setup before repair, WNS and TNS   -83.5, -2,206.4 ps    -96.4, -3,034.9 ps
+setup after both repairs           -27.8, -337.9 ps      -24.0, -49.0 ps
+hold endpoints, first repair       593                   550
+hold buffers, both repairs         235 and 79            247 and 3
+slew buffers, both repairs         145 and 22            137 and 18
+================================== ===================== =====================
+
+Global route ends about as far from setup closure with the change as without, and its second
+hold repair has almost nothing left to do.
+
 What went unchecked
 -------------------
 
-Only the tree stage ran. Routing, the ECO stages and sign-off have not run with this change,
-and the tile pins' slew on a routed top is not known yet. The hand-off views under ``views/``
+The tree stage and global route ran on the scratch builds. Detailed routing, the ECO stages
+and sign-off have not run with this change, and the tile pins' slew on a routed top is not
+known yet. The hand-off views under ``views/``
 come from the top built before the change (commit b5b0b17), so sign-off's ``rebuilt`` check
 will fail until they are written again from a top built with it.

@@ -61,7 +61,7 @@ Open:
 * Release 1.0 has not been made.
 * The tree stage now places the tiles' clock delay buffers under their pins, which
   brought the tile pins from about 20 ps late to within 6.3 ps of their target and added 212
-  hold cells there (runs/top_clock_3.rst). Only the tree stage has run with it, and the views
+  hold cells there (runs/top_clock_3.rst). Only the tree stage and global route have run with it, and the views
   under `views/` are of the top built before it, so `rebuilt` will fail until they are written
   again.
 * The top's hold buffers number 4,784 on the 80-row build, against 4,227 before the tile views'
