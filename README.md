@@ -19,8 +19,10 @@ The 80-row tile is signed off. Its whole `signoff` run ends **SIGNOFF PASS** wit
 passed, at a routed utilization of 57.7%, inside the band of 57% to 58% (runs/tile_route_5.rst,
 second build, whose figures are the tile rows of runs/signoff.csv). A build of commit 921673d
 from a clean checkout gave the same final database byte for byte, and its sign-off run with
-the release bars also ended SIGNOFF PASS, with 28 checks. That build's machine was replaced
-before its top finished, and its logs went with it.
+the release bars also ended SIGNOFF PASS, with 28 checks, but that machine was replaced before
+its top finished. On the new machine a build from a clean checkout did it again: the tile's
+run with the release bars ends SIGNOFF PASS with 28 checks, `rebuilt` 5 of 5 against the
+committed views and the same figures (runs/release_build_1.rst).
 
 The top on the 80-row tile is **not signed off**. Its first whole sign-off run ended SIGNOFF FAIL
 on three checks (runs/top_route_9.rst, the top rows of runs/signoff.csv, commit 921673d's flow):
@@ -56,8 +58,9 @@ Closed in the last passes:
 Open:
 
 * The top on the 80-row tile has no whole sign-off run with the ECO route of commit 6241442,
-  and flat timing, scan shift, the targets and the power figures have not run on it. A build
-  of commit b5b0b17 from a clean checkout, with the release bars, is under way.
+  and flat timing, scan shift, the targets and the power figures have not run on it. The build
+  of runs/release_build_1.rst carries the top on with the tree-stage change below, and had
+  reached its route stage when this was written.
 * Release 1.0 has not been made.
 * The tree stage now places the tiles' clock delay buffers under their pins, which
   brought the tile pins from about 20 ps late to within 6.3 ps of their target and added 212
