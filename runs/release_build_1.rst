@@ -31,18 +31,28 @@ runs/signoff.csv: setup +6.9 ps at SS, hold +5.9 ps, 11.54 mW and a utilization 
 Top
 ---
 
-The top's flow reached the route stage at the time of this record. Its tree stage and global
+The top's flow had reached its ECO route stage at the time of this record. Its tree stage and global
 route gave the same figures as the scratch build with the change in runs/top_clock_3.rst, on
 the tile flow's own views where the scratch build had the committed hand-off views::
 
     u_tile_2: clock pin at 304.2 ps, +6.3 ps from where it is wanted
     5_global_repaired: worst setup slack -24.0 ps, total negative slack -49.0 ps
 
+Detailed routing then ended with 0 markers. In the ECO route stage no tile clock delay buffer
+was far enough from its pin to move, and all eight were sized up from BUFx4 to BUFx6f for the
+tile pins' slew target. Four delay buffers went ahead of 32 early port registers on the leaf
+nets of ``u_ingress.g_current[0]``::
+
+    ECO route: before, 322 port registers from 665.9 to 743.8 ps, mean of all registers 727.2 ps
+    ECO route: after the clock edits, 322 port registers from 688.5 to 743.8 ps, mean of all registers 727.9 ps
+
+The stage read hold -14.3 ps at FF before its repair, and 15 pins above its slew target.
+
 What is not done
 ----------------
 
-The top's detailed route, ECO stages, GDS, hand-off views, sign-off run, our own checks and
-the read-back had not run when this record was written. Since the top's tree stage changed
+The ECO route's reroute and its results, the threshold swaps, the GDS, the hand-off views, the
+top's sign-off run, our own checks and the read-back had not run when this record was written. Since the top's tree stage changed
 after commit b5b0b17, its views will differ from those under ``views/``, and the top's
 ``rebuilt`` check will fail until they are committed again and the top's sign-off runs once
 more. So this build is not release 1.0.

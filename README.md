@@ -60,7 +60,7 @@ Open:
 * The top on the 80-row tile has no whole sign-off run with the ECO route of commit 6241442,
   and flat timing, scan shift, the targets and the power figures have not run on it. The build
   of runs/release_build_1.rst carries the top on with the tree-stage change below, and had
-  reached its route stage when this was written.
+  reached its ECO route stage when this was written.
 * Release 1.0 has not been made.
 * The tree stage now places the tiles' clock delay buffers under their pins, which
   brought the tile pins from about 20 ps late to within 6.3 ps of their target and added 212
