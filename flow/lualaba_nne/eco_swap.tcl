@@ -36,6 +36,10 @@ foreach corner $corners { read_spef -corner $corner $spef }
 read_constraints
 set_propagated_clock [all_clocks]
 foreach corner $corners { read_spef -corner $corner $spef }
+source /opt/signoff/sdc.tcl
+# The reroute lengthens paths into the tiles too, and flat timing read one of them 2.0 ps short
+# after swaps judged against the tiles' views alone, so the swaps keep the setup allowance.
+source flow/lualaba_nne/margins.tcl
 source flow/common/threshold_swap.tcl
 report_stage 5_eco_swap_before
 set swapped {}

@@ -28,7 +28,7 @@ $(eval $(call stage,eco_route,$(BUILD)/5_eco.odb $(BUILD)/5_route.guide $(SESSIO
   $(BUILD)/5_eco_route.odb,{ ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl && $(OPENROAD) flow/lualaba_nne/eco_route.tcl; }))
 
 # Threshold swaps for setup on the rerouted database, which move no wire
-$(eval $(call stage,eco_swap,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/eco_swap.tcl flow/common/threshold_swap.tcl,\
+$(eval $(call stage,eco_swap,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/eco_swap.tcl flow/lualaba_nne/margins.tcl flow/common/threshold_swap.tcl,\
   $(BUILD)/5_eco_swap.odb,{ $(OPENROAD) flow/lualaba_nne/eco_swap.tcl && ECO_SWAP_STEP=apply $(OPENROAD) flow/lualaba_nne/eco_swap.tcl; }))
 
 $(eval $(call stage,final,$(BUILD)/5_eco_swap.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/final.tcl,\
