@@ -112,22 +112,27 @@ runs/.
      - The tree stage's ``insert_clock_delay`` creates each tile's clock delay buffer at the tile's origin, and legalisation moved tile 2's 38 um from its clock pin, which then read 93.1 ps at SS against 60.
      - moderate
      - The tree stage places each tile clock delay buffer 3 um below the tile's clock pin, and the ECO route stage moves one that lies more than 20 um from its pin.
-     - runs/top_clock_3.rst (tree stage and global route) and runs/top_route_9.rst, not yet signed off
+     - runs/top_clock_3.rst and runs/top_route_10.rst, where the worst tile pin reads 51.7 ps at SS and the top signs off
    * - CL-11
      - The port registers were centred on the mean at the tree stage, with placement parasitics, and the routed top read port skew 56.7 ps at SS against 50.
      - moderate
      - The ECO route stage measures the port registers on the routed parasitics and delays or advances those more than 25 ps from the mean.
-     - runs/top_route_9.rst, second pass not yet signed off
+     - runs/top_route_10.rst, port skew 36.0 ps at SS
    * - CL-12
      - Sign-off times shift from its own mean, about 20 ps earlier than func's, so the sample inputs' hold read -6.1 ps in shift at SS while the flow judged them in func.
      - moderate
      - The ECO route stage repairs every endpoint reached from the sample inputs to 15 ps of hold at SS.
-     - runs/top_route_9.rst, second pass not yet signed off
+     - runs/top_route_10.rst, hold +5.2 ps at FF and +7.0 ps at SS in both modes
    * - CL-13
      - The hold repair's logs reported 47% to 62% of the hold buffers it made, since the installed OpenROAD resets its count when it rolls back a buffer, which also disables ``-max_buffer_percent``.
      - minor
      - The hold-buffer report counts the database's cells and never reads the logs.
      - runs/top_hold_buffers_1.rst
+   * - CL-14
+     - The ECO route reroutes every signal wire, and the threshold-swap stage after it judged setup on the tiles' views alone, so flat timing read -2.0 ps at SS into tile 7's window registers on a database that sign-off passed.
+     - moderate
+     - The threshold-swap stage keeps the flow's setup allowance into the tiles, as the stages before the reroute do.
+     - runs/top_route_10.rst and runs/own_checks_8.rst, flat setup +8.2 ps at SS
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

@@ -9,12 +9,9 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-The outline, pins and bumps below are those of the 80-row tile and the top built on it
-(runs/tile_route_5.rst and runs/top_route_9.rst). That top is not signed off yet. The drop,
-power and flat-timing figures come from the last build that both levels signed off, on the
-82-row tile with a die 4.32 um taller (runs/tile_route_4.rst, runs/top_route_8.rst and
-runs/own_checks_7.rst), and will be measured again on the 80-row build. The limits that are
-still open are listed at the end.
+Every figure below is of release 1.0, the 80-row tile and the top built on it, which both
+sign off (runs/top_route_10.rst, runs/own_checks_8.rst and runs/release_1_0.rst). The limits
+that are still open are listed at the end.
 
 Outline
 -------
@@ -41,7 +38,7 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-routed top in runs/top_route_9.rst. The west and east pins are spread evenly over their span,
+routed top in runs/top_route_10.rst. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
@@ -125,7 +122,7 @@ VDD    32.36 + 43.2j um, j = 0 to 10      38.67, 88.67, 138.67 and 188.67 um
 VSS    50.76 + 43.2j um, j = 0 to 9       13.67 + 50k um, k = 0 to 4
 ====== ================================== ===================================
 
-On the routed top of runs/top_route_9.rst this gives 44 VDD and 50 VSS bumps.
+On the routed top of runs/top_route_10.rst this gives 44 VDD and 50 VSS bumps.
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -136,8 +133,8 @@ add, the budget is split between them as follows.
 =========== ========= ====================================== =========================
 level       share     feed                                   result
 =========== ========= ====================================== =========================
-tile        1.0%      its M6 supply pins                     0.30% (2.09 mV)
-top         2.0%      the bump points on M9                  1.69% on VDD, 1.68% on VSS
+tile        1.0%      its M6 supply pins                     0.27% on VDD, 0.25% on VSS
+top         2.0%      the bump points on M9                  1.32% on VDD, 1.94% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -148,18 +145,18 @@ Power
 -----
 
 The power figures come from bench runs on the final netlists with their parasitics, at the
-typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/own_checks_7.rst).
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/own_checks_8.rst).
 Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
 valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 
 =========================== ========= ============ ============ ========== ==========
 part                        idle mW   line rate mW full load mW idle/full  line/full
 =========================== ========= ============ ============ ========== ==========
-tile, mean of eight         1.133     16.158       18.862       6.0%       85.7%
-top's own logic             2.207     9.989        11.363       19.4%      87.9%
+tile, mean of eight         1.073     15.939       18.648       5.8%       85.5%
+top's own logic             2.224     10.189       11.595       19.2%      87.9%
 SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
-standard cells, block       11.256    139.240      162.244      6.9%       85.8%
-whole block                 19.256    147.240      170.244      11.3%      86.5%
+standard cells, block       10.796    137.686      160.765      6.7%       85.6%
+whole block                 18.796    145.686      168.765      11.1%      86.3%
 =========================== ========= ============ ============ ========== ==========
 
 The specification bounds the standard cells' idle power at 15% of full load and line rate at
@@ -315,12 +312,11 @@ the tiles.
 Known limits
 ------------
 
-* Timing on the tile views reads setup into the tiles about 25 ps kinder than flat timing,
-  since the views' setup checks carry none of the tile's derates. The top's repairs keep a
-  40 ps allowance for it, and flat timing meets with +4.8 ps at SS (runs/own_checks_7.rst).
-* The top on the 80-row tile is not signed off. Its first whole sign-off run failed on a tile
-  clock pin's slew, port skew and one shift hold path, and the ECO route's fixes for them have
-  not been through a whole run (runs/top_route_9.rst).
+* Timing on the tile views reads setup into the tiles kinder than flat timing, since the
+  views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
+  passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 40 ps allowance for it, and
+  flat timing meets with +8.2 ps at SS (runs/own_checks_8.rst).
+* The top's VSS drop of 1.94% leaves 0.06 points of its 2.0% share.
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

@@ -7,68 +7,44 @@ four symbols, and the top holds the sample history, the decision feedback, six c
 profiles in two 256x64 SRAMs and an AXI4-Lite port. The block is built as a hard macro on
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Routed top of the 82-row build: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_8.png)
+![Routed top of release 1.0: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_route_10.png)
 
 ## Status
 
-The repository sets the 80-row tile, with a core of 47.52 x 172.80 um in a die of 49.68 x
-174.96 um, and the top's die that follows from it, 472.608 x 227.340 um (107,443 um2 as
-sign-off reads it, under the specification's 110,000). The outline stays frozen there.
+Release 1.0 is the 80-row build of runs/top_route_10.rst and runs/release_1_0.rst, made from
+the flow of commit 95dd518 in an empty build folder. Both levels end **SIGNOFF PASS** with the
+release bars: the tile with 28 checks and the top with 31, the die-area goal among them. Our own
+checks pass on the same databases (runs/own_checks_8.rst): flat timing at SS and FF in both
+modes, scan shift through all 18 chains, the targets and the three power figures. The figures
+below and in runs/signoff.csv are of that build, and every sign-off figure comes from a run that
+`signoff` wrote with `--record` or compared with the record under `--release`.
 
-The 80-row tile is signed off. Its whole `signoff` run ends **SIGNOFF PASS** with 27 checks
-passed, at a routed utilization of 57.7%, inside the band of 57% to 58% (runs/tile_route_5.rst,
-second build, whose figures are the tile rows of runs/signoff.csv). A build of commit 921673d
-from a clean checkout gave the same final database byte for byte, and its sign-off run with
-the release bars also ended SIGNOFF PASS, with 28 checks, but that machine was replaced before
-its top finished. On the new machine a build from a clean checkout did it again: the tile's
-run with the release bars ends SIGNOFF PASS with 28 checks, `rebuilt` 5 of 5 against the
-committed views and the same figures (runs/release_build_1.rst).
-
-The top on the 80-row tile is **not signed off**. Its first whole sign-off run ended SIGNOFF FAIL
-on three checks (runs/top_route_9.rst, the top rows of runs/signoff.csv, commit 921673d's flow):
-tile 2's clock pin at 93.1 ps against 60, port skew 56.7 ps against 50, and hold -6.1 ps in
-shift from `s_axis_smp_tdata[252]`. Commit 6241442 fixes their causes in the ECO route stage,
-and the ECO stages then read the pin under 52 ps, the port registers within 691.6 to 741.1 ps
-and hold +7.6 ps in the flow's timing, but the machine was replaced before that pass's
-sign-off run ended. `views/` holds the hand-off views of that pass (commit b5b0b17).
-
-The last build that both levels signed off is the 82-row one, at 472.608 x 231.660 um
-(runs/tile_route_4.rst and runs/top_route_8.rst, tile built with the flow of commit 4f6b5bc and
-top with that of commit b37c568). Both ended SIGNOFF PASS, and our own checks passed on it
-except the tile's utilization of 56.4% (runs/own_checks_7.rst). The table below gives its
-figures, with those of the 80-row build where they are known.
-
-RTL freeze was declared at commit fcb77a7. Since then the RTL changed once, at 0a5b5e3,
-for a reason from a report: the tile's `rtl` proof found 384 activation registers that
-differ from the RTL, because synthesis removes flops whose next state is a constant, and the
-RTL now registers only the bits that change.
+The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
+and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
+specification's 110,000. RTL freeze was declared at commit fcb77a7. Since then the RTL changed
+once, at 0a5b5e3, for a reason from a report: the tile's `rtl` proof found 384 activation
+registers that differ from the RTL, because synthesis removes flops whose next state is a
+constant, and the RTL now registers only the bits that change.
 
 Closed in the last passes:
 
-* The tile's utilization band, at 57.7% on 80 double rows, with the tile's route stage
-  repairing slew with a margin and again after its hold repair (runs/tile_route_5.rst).
-* The hold-buffer count. The repair logs reported 47% to 62% of the hold buffers, because the
-  installed OpenROAD resets its count whenever it rolls back a buffer. Every hold cell comes
-  from the three `repair_timing -hold` commands of the tree and route stages
-  (runs/top_hold_buffers_1.rst).
-* On the 82-row build, the top's slow edges and hold, flat timing's setup and hold, the port
-  budgets in the flow's routed sessions and the committed hand-off views, each with its record
-  in runs/top_route_8.rst and runs/own_checks_7.rst.
+* The top on the 80-row tile. The tree stage places each tile's clock delay buffer under the
+  tile's clock pin, and the ECO route re-centres the port registers on routed parasitics and
+  repairs the sample inputs' hold at SS (runs/top_clock_3.rst, runs/top_route_9.rst,
+  runs/top_route_10.rst).
+* Flat timing on the 80-row build. The threshold-swap stage after the ECO route's reroute now
+  keeps the setup allowance into the tiles, which took flat setup at SS from -2.0 to +8.2 ps.
+* The tile's utilization band, at 57.7% (runs/tile_route_5.rst).
+* The hold-buffer count, which the repair logs understate (runs/top_hold_buffers_1.rst).
 
 Open:
 
-* The top on the 80-row tile has no whole sign-off run with the ECO route of commit 6241442,
-  and flat timing, scan shift, the targets and the power figures have not run on it. The build
-  of runs/release_build_1.rst carries the top on with the tree-stage change below, and had
-  reached its ECO route stage when this was written.
-* Release 1.0 has not been made.
-* The tree stage now places the tiles' clock delay buffers under their pins, which
-  brought the tile pins from about 20 ps late to within 6.3 ps of their target and added 212
-  hold cells there (runs/top_clock_3.rst). Only the tree stage and global route have run with it, and the views
-  under `views/` are of the top built before it, so `rebuilt` will fail until they are written
-  again.
-* The top's hold buffers number 4,784 on the 80-row build, against 4,227 before the tile views'
-  derates were added. We did not try a larger hold margin at the tree stage.
+* `make signoff` from an empty build folder was not run in one piece at the release commit.
+  The build of runs/release_1_0.rst ran its steps in order, with the top's views committed
+  between the top's hand-off and its sign-off, and its last three top stages rerun after the
+  threshold-swap change. That record says what ran where.
+* The top's VSS drop of 1.94% is close to its 2.0% share, and its cause was not looked for.
+* The top's hold buffers number 4,774. We did not try a larger hold margin at the tree stage.
 * The top's Liberty view has no arc for `cfg_clk_out`.
 * Two mutants survive that no port shows: tile 99 (the `!reset` term of
   `hidden_valid_copy`, equivalent at the tile's ports) and top 99 (`output_valid` of tile 6
@@ -77,45 +53,43 @@ Open:
 
 ## Targets and results
 
-The figures are from whole sign-off runs and from our own checks on the same databases. The
-82-row column is the last build that both levels signed off (tile figures of commit 1ade261's
-build, top figures of commit b37c568's, own checks in runs/own_checks_7.rst). The 80-row column
-gives the tile of runs/tile_route_5.rst and the first pass of runs/top_route_9.rst, built with
-the flow of commit 921673d, whose figures runs/signoff.csv holds.
+Figures are of release 1.0, from the whole sign-off runs with the release bars, the top's run
+with `--record` and our own checks on the same databases.
 
-| target | limit | 82-row build | 80-row build | runs |
-|---|---|---|---|---|
-| throughput | 32 symbols per valid cycle | 32 | 32 | top sign-off bench, runs/top_route_8.rst; runs/top_route_9.rst |
-| latency, every decision | at most 20 cycles | 10 | 10 | top sign-off bench, runs/top_route_8.rst; runs/top_route_9.rst |
-| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | pass at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
-| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | pass at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
-| coverage | 90% lines and branches | 100% and 100% | pass | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| tile cells | about 27,000 | 28,409 synthesized, 31,765 routed | 28,409 synthesized | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| top cells | about 10,000 | 13,544 routed | not recorded | runs/top_route_8.rst; runs/top_route_9.rst |
-| tile setup at SS, 1.0 GHz | slack not negative | +9.5 ps | +6.9 ps | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| tile hold at FF | slack not negative | +6.8 ps | +5.9 ps | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| tile port skew | at most 50 ps | 39.8 ps at SS | 35.5 ps at SS | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| top setup at SS | slack not negative | +12.6 ps | +19.6 ps, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
-| top hold | slack not negative | +9.4 ps | -6.1 ps in shift at SS, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
-| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met | `u_tile_2/clk` 93.1 ps against 60, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
-| flat timing | slack not negative | setup +4.8 ps at SS, hold +11.1 ps at SS and +6.8 ps at FF, port paths +13.7 ps at worst | not run | runs/own_checks_7.rst |
-| router markers | none | 0 at both levels | 0 at both levels | runs/tile_route_4.rst, runs/top_route_8.rst; runs/tile_route_5.rst, runs/top_route_9.rst |
-| tile DRC | no class beyond a stock block's | pass | pass | runs/tile_route_4.rst; runs/tile_route_5.rst |
-| top DRC | no class beyond a stock block's | pass on 231 of 1,152 windows | pass, first pass | runs/top_route_8.rst; runs/top_route_9.rst |
-| static IR drop, tile | 1.0% | 0.30% (2.09 mV) | 0.27% | runs/tile_route_4.rst; runs/top_route_9.rst |
-| static IR drop, top | 2.0% | 1.69% VDD, 1.68% VSS | pass, figure not kept | runs/top_route_8.rst; runs/top_route_9.rst |
-| die area | at most 110,000 um2 | 109,484 um2 (472.608 x 231.660 um) | 107,443 um2 (472.608 x 227.340 um) | runs/top_route_8.rst; runs/top_route_9.rst |
-| routed tile utilization | 57% to 58% | 56.4% | 57.7% | runs/own_checks_7.rst; runs/tile_route_5.rst |
-| keep-out | no cells, no signal wires | none of either | not run | runs/own_checks_7.rst |
-| SLVT share | at most 28% | 2.2% of the block | not run | runs/own_checks_7.rst |
-| flops behind clock gates | at least 90% | 94.9% of the block | not run | runs/own_checks_7.rst |
-| idle and line-rate power | at most 15% and 90% of full load | idle 6.9%, line rate 85.8% (11.26, 139.24 and 162.24 mW of standard cells, TT) | not run | runs/own_checks_7.rst |
+| target | limit | release 1.0 | runs |
+|---|---|---|---|
+| throughput | 32 symbols per valid cycle | 32 | top sign-off bench, runs/release_1_0.rst |
+| latency, every decision | at most 20 cycles | 10 | top sign-off bench, runs/release_1_0.rst |
+| bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/release_1_0.rst |
+| mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | runs/release_1_0.rst |
+| coverage | 90% lines and branches | pass at both levels | runs/release_1_0.rst |
+| tile cells | about 27,000 | 28,409 synthesized, 31,678 routed with taps | runs/release_1_0.rst, runs/own_checks_8.rst |
+| top cells | about 10,000 | 5,134 synthesized, 13,352 routed | runs/release_1_0.rst, runs/own_checks_8.rst |
+| tile setup at SS, 1.0 GHz | slack not negative | +6.9 ps | runs/release_1_0.rst |
+| tile hold at FF | slack not negative | +5.9 ps | runs/release_1_0.rst |
+| tile port skew | at most 50 ps | 35.5 ps at SS | runs/release_1_0.rst |
+| top setup at SS | slack not negative | +15.0 ps | runs/top_route_10.rst |
+| top hold | slack not negative | +5.2 ps at FF | runs/top_route_10.rst |
+| top port skew | at most 50 ps | 36.0 ps at SS | runs/top_route_10.rst |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 51.7 ps at SS | runs/top_route_10.rst |
+| flat timing | slack not negative | setup +8.2 ps at SS, hold +7.0 ps at SS and +5.2 ps at FF, port paths +5.5 ps at worst | runs/own_checks_8.rst |
+| late enable at the clock gates | slack not negative | +117.7 ps at SS, +330.6 ps at FF | runs/own_checks_8.rst |
+| router markers | none | 0 at both levels | runs/release_build_1.rst, runs/top_route_10.rst |
+| DRC | no class beyond a stock block's | pass at both levels | runs/release_1_0.rst |
+| static IR drop, tile | 1.0% | 0.27% VDD, 0.25% VSS | runs/release_1_0.rst |
+| static IR drop, top | 2.0% | 1.32% VDD, 1.94% VSS | runs/release_1_0.rst |
+| die area | at most 110,000 um2 | 107,443 um2 (472.608 x 227.340 um) | runs/release_1_0.rst |
+| routed tile utilization | 57% to 58% | 57.7% | runs/own_checks_8.rst |
+| keep-out | no cells, no signal wires | none of either | runs/own_checks_8.rst |
+| SLVT share | at most 28% | 2.1% of the block | runs/own_checks_8.rst |
+| flops behind clock gates | at least 90% | 94.9% of the block | runs/own_checks_8.rst |
+| idle and line-rate power | at most 15% and 90% of full load | idle 6.7%, line rate 85.6% (10.80, 137.69 and 160.77 mW of standard cells, TT) | runs/own_checks_8.rst |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| doc/ | the specification (plan.rst), the interface specification, the integration notes and the review table |
+| doc/ | the specification (plan.rst), the interface specification, the integration notes, the review table and the release notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | the bit-exact, cycle-level reference model and the generator of the test cases |
 | tb/, tests/cases/ | the self-checking top-level bench, the four-state bench, and the generated stimulus and expected outputs |
@@ -149,8 +123,10 @@ levels from a clean checkout to GDS, builds each level's hand-off views and runs
 it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
 figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
 ends with a list of the steps that failed. It takes hours, so it runs outside CI. On eight
-threads beside another run of eight, the tile's route took about 95 minutes, the top's 40 and
-its ECO route stage 36 when it has something to repair, and the top's drc about 55 minutes.
+threads, in the build of runs/release_1_0.rst, the tile took 80 minutes from synthesis to its
+final database, 66 of them in routing, and the top took 78 minutes to GDS, 28 of them in the
+ECO route's detailed routing. The top's sign-off run took 45 minutes, drc most of it, and the
+tile's 25.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the final
 databases: GDS, LEF, Liberty at SS and FF, netlists, SPEF and stand-alone SDC for each mode,
