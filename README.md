@@ -11,8 +11,9 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Release 1.0 is the 80-row build of runs/top_route_10.rst and runs/release_1_0.rst, made from
-the flow of commit 95dd518 in an empty build folder. Both levels end **SIGNOFF PASS** with the
+Release 1.0 is the 80-row build of runs/top_route_10.rst and runs/release_1_0.rst, with the
+flow of commit 95dd518. It was built in an empty build folder from commit 36a39ba, and the top's
+last three stages ran again after the change of 95dd518. Both levels end **SIGNOFF PASS** with the
 release bars: the tile with 28 checks and the top with 31, the die-area goal among them. Our own
 checks pass on the same databases (runs/own_checks_8.rst): flat timing at SS and FF in both
 modes, scan shift through all 18 chains, the targets and the three power figures. The figures
@@ -43,7 +44,7 @@ Open:
   The build of runs/release_1_0.rst ran its steps in order, with the top's views committed
   between the top's hand-off and its sign-off, and its last three top stages rerun after the
   threshold-swap change. That record says what ran where.
-* The top's VSS drop of 1.94% is close to its 2.0% share, and its cause was not looked for.
+* The top's VSS drop of 1.94% is close to its 2.0% share, and its cause was not traced.
 * The top's hold buffers number 4,774. We did not try a larger hold margin at the tree stage.
 * The top's Liberty view has no arc for `cfg_clk_out`.
 * Two mutants survive that no port shows: tile 99 (the `!reset` term of
