@@ -45,7 +45,8 @@ Open:
   between the top's hand-off and its sign-off, and its last three top stages rerun after the
   threshold-swap change. That record says what ran where.
 * The top's VSS drop of 1.94% is close to its 2.0% share, and its cause was not traced.
-* The top's hold buffers number 4,774. We did not try a larger hold margin at the tree stage.
+* The top's hold buffers number 4,774. A hold margin of 15 ps at the tree stage, in place of
+  10, ended with 4,997 after routing and worse setup at global route (runs/top_clock_4.rst).
 * The top's Liberty view has no arc for `cfg_clk_out`.
 * Two mutants survive that no port shows: tile 99 (the `!reset` term of
   `hidden_valid_copy`, equivalent at the tile's ports) and top 99 (`output_valid` of tile 6
