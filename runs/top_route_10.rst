@@ -104,7 +104,8 @@ What is left
 The VSS drop of 1.94% at (10.1, 61.0) um, by the west edge, sits 0.06 points under the top's
 2.0% share, against 1.68% on the 82-row build. We did not trace its cause. The westmost VSS
 feed points are at x = 50.76 um, about 41 um east of that spot, while the westmost VDD points
-are at x = 32.36 um, and the VDD drop peaks at 1.32% at (9.8, 88.8) um. A hold margin of
-15 ps at the tree stage gave more hold buffers after routing, not fewer (runs/top_clock_4.rst). The ECO route still
-reroutes every signal wire, so any stage after it must hold the same margins as the stages
-before it.
+are at x = 32.36 um, and the VDD drop peaks at 1.32% at (9.8, 88.8) um.
+
+A hold margin of 15 ps at the tree stage gave more hold buffers after routing, not fewer
+(runs/top_clock_4.rst). The ECO route still reroutes every signal wire, so any stage after it
+must hold the same margins as the stages before it.
