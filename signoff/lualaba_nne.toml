@@ -29,9 +29,9 @@ lib = { slow = "build/nne_tile/views/nne_tile_SS.lib", typical = "build/nne_tile
 [power]
 macro_mw.fakeram_256x64 = 4.0
 # Bump feed points on the M9 straps, printed by flow/lualaba_nne/bumps.tcl from the placed top:
-# 44 VDD and 50 VSS bumps of 16 um, three points on the strap under each
+# 44 VDD and 55 VSS bumps of 16 um, three points on the strap under each
 sources.VDD = [["M9", 32.36, 32.67], ["M9", 32.36, 38.67], ["M9", 32.36, 44.67], ["M9", 32.36, 82.67], ["M9", 32.36, 88.67], ["M9", 32.36, 94.67], ["M9", 32.36, 132.67], ["M9", 32.36, 138.67], ["M9", 32.36, 144.67], ["M9", 32.36, 182.67], ["M9", 32.36, 188.67], ["M9", 32.36, 194.67], ["M9", 75.56, 32.67], ["M9", 75.56, 38.67], ["M9", 75.56, 44.67], ["M9", 75.56, 82.67], ["M9", 75.56, 88.67], ["M9", 75.56, 94.67], ["M9", 75.56, 132.67], ["M9", 75.56, 138.67], ["M9", 75.56, 144.67], ["M9", 75.56, 182.67], ["M9", 75.56, 188.67], ["M9", 75.56, 194.67], ["M9", 118.76, 32.67], ["M9", 118.76, 38.67], ["M9", 118.76, 44.67], ["M9", 118.76, 82.67], ["M9", 118.76, 88.67], ["M9", 118.76, 94.67], ["M9", 118.76, 132.67], ["M9", 118.76, 138.67], ["M9", 118.76, 144.67], ["M9", 118.76, 182.67], ["M9", 118.76, 188.67], ["M9", 118.76, 194.67], ["M9", 161.96, 32.67], ["M9", 161.96, 38.67], ["M9", 161.96, 44.67], ["M9", 161.96, 82.67], ["M9", 161.96, 88.67], ["M9", 161.96, 94.67], ["M9", 161.96, 132.67], ["M9", 161.96, 138.67], ["M9", 161.96, 144.67], ["M9", 161.96, 182.67], ["M9", 161.96, 188.67], ["M9", 161.96, 194.67], ["M9", 205.16, 32.67], ["M9", 205.16, 38.67], ["M9", 205.16, 44.67], ["M9", 205.16, 82.67], ["M9", 205.16, 88.67], ["M9", 205.16, 94.67], ["M9", 205.16, 132.67], ["M9", 205.16, 138.67], ["M9", 205.16, 144.67], ["M9", 205.16, 182.67], ["M9", 205.16, 188.67], ["M9", 205.16, 194.67], ["M9", 248.36, 32.67], ["M9", 248.36, 38.67], ["M9", 248.36, 44.67], ["M9", 248.36, 82.67], ["M9", 248.36, 88.67], ["M9", 248.36, 94.67], ["M9", 248.36, 132.67], ["M9", 248.36, 138.67], ["M9", 248.36, 144.67], ["M9", 248.36, 182.67], ["M9", 248.36, 188.67], ["M9", 248.36, 194.67], ["M9", 291.56, 32.67], ["M9", 291.56, 38.67], ["M9", 291.56, 44.67], ["M9", 291.56, 82.67], ["M9", 291.56, 88.67], ["M9", 291.56, 94.67], ["M9", 291.56, 132.67], ["M9", 291.56, 138.67], ["M9", 291.56, 144.67], ["M9", 291.56, 182.67], ["M9", 291.56, 188.67], ["M9", 291.56, 194.67], ["M9", 334.76, 32.67], ["M9", 334.76, 38.67], ["M9", 334.76, 44.67], ["M9", 334.76, 82.67], ["M9", 334.76, 88.67], ["M9", 334.76, 94.67], ["M9", 334.76, 132.67], ["M9", 334.76, 138.67], ["M9", 334.76, 144.67], ["M9", 334.76, 182.67], ["M9", 334.76, 188.67], ["M9", 334.76, 194.67], ["M9", 377.96, 32.67], ["M9", 377.96, 38.67], ["M9", 377.96, 44.67], ["M9", 377.96, 82.67], ["M9", 377.96, 88.67], ["M9", 377.96, 94.67], ["M9", 377.96, 132.67], ["M9", 377.96, 138.67], ["M9", 377.96, 144.67], ["M9", 377.96, 182.67], ["M9", 377.96, 188.67], ["M9", 377.96, 194.67], ["M9", 421.16, 32.67], ["M9", 421.16, 38.67], ["M9", 421.16, 44.67], ["M9", 421.16, 82.67], ["M9", 421.16, 88.67], ["M9", 421.16, 94.67], ["M9", 421.16, 132.67], ["M9", 421.16, 138.67], ["M9", 421.16, 144.67], ["M9", 421.16, 182.67], ["M9", 421.16, 188.67], ["M9", 421.16, 194.67], ["M9", 464.36, 32.67], ["M9", 464.36, 38.67], ["M9", 464.36, 44.67], ["M9", 464.36, 82.67], ["M9", 464.36, 88.67], ["M9", 464.36, 94.67], ["M9", 464.36, 132.67], ["M9", 464.36, 138.67], ["M9", 464.36, 144.67], ["M9", 464.36, 182.67], ["M9", 464.36, 188.67], ["M9", 464.36, 194.67]]
-sources.VSS = [["M9", 50.76, 7.67], ["M9", 50.76, 13.67], ["M9", 50.76, 19.67], ["M9", 50.76, 57.67], ["M9", 50.76, 63.67], ["M9", 50.76, 69.67], ["M9", 50.76, 107.67], ["M9", 50.76, 113.67], ["M9", 50.76, 119.67], ["M9", 50.76, 157.67], ["M9", 50.76, 163.67], ["M9", 50.76, 169.67], ["M9", 50.76, 207.67], ["M9", 50.76, 213.67], ["M9", 50.76, 219.67], ["M9", 93.96, 7.67], ["M9", 93.96, 13.67], ["M9", 93.96, 19.67], ["M9", 93.96, 57.67], ["M9", 93.96, 63.67], ["M9", 93.96, 69.67], ["M9", 93.96, 107.67], ["M9", 93.96, 113.67], ["M9", 93.96, 119.67], ["M9", 93.96, 157.67], ["M9", 93.96, 163.67], ["M9", 93.96, 169.67], ["M9", 93.96, 207.67], ["M9", 93.96, 213.67], ["M9", 93.96, 219.67], ["M9", 137.16, 7.67], ["M9", 137.16, 13.67], ["M9", 137.16, 19.67], ["M9", 137.16, 57.67], ["M9", 137.16, 63.67], ["M9", 137.16, 69.67], ["M9", 137.16, 107.67], ["M9", 137.16, 113.67], ["M9", 137.16, 119.67], ["M9", 137.16, 157.67], ["M9", 137.16, 163.67], ["M9", 137.16, 169.67], ["M9", 137.16, 207.67], ["M9", 137.16, 213.67], ["M9", 137.16, 219.67], ["M9", 180.36, 7.67], ["M9", 180.36, 13.67], ["M9", 180.36, 19.67], ["M9", 180.36, 57.67], ["M9", 180.36, 63.67], ["M9", 180.36, 69.67], ["M9", 180.36, 107.67], ["M9", 180.36, 113.67], ["M9", 180.36, 119.67], ["M9", 180.36, 157.67], ["M9", 180.36, 163.67], ["M9", 180.36, 169.67], ["M9", 180.36, 207.67], ["M9", 180.36, 213.67], ["M9", 180.36, 219.67], ["M9", 223.56, 7.67], ["M9", 223.56, 13.67], ["M9", 223.56, 19.67], ["M9", 223.56, 57.67], ["M9", 223.56, 63.67], ["M9", 223.56, 69.67], ["M9", 223.56, 107.67], ["M9", 223.56, 113.67], ["M9", 223.56, 119.67], ["M9", 223.56, 157.67], ["M9", 223.56, 163.67], ["M9", 223.56, 169.67], ["M9", 223.56, 207.67], ["M9", 223.56, 213.67], ["M9", 223.56, 219.67], ["M9", 266.76, 7.67], ["M9", 266.76, 13.67], ["M9", 266.76, 19.67], ["M9", 266.76, 57.67], ["M9", 266.76, 63.67], ["M9", 266.76, 69.67], ["M9", 266.76, 107.67], ["M9", 266.76, 113.67], ["M9", 266.76, 119.67], ["M9", 266.76, 157.67], ["M9", 266.76, 163.67], ["M9", 266.76, 169.67], ["M9", 266.76, 207.67], ["M9", 266.76, 213.67], ["M9", 266.76, 219.67], ["M9", 309.96, 7.67], ["M9", 309.96, 13.67], ["M9", 309.96, 19.67], ["M9", 309.96, 57.67], ["M9", 309.96, 63.67], ["M9", 309.96, 69.67], ["M9", 309.96, 107.67], ["M9", 309.96, 113.67], ["M9", 309.96, 119.67], ["M9", 309.96, 157.67], ["M9", 309.96, 163.67], ["M9", 309.96, 169.67], ["M9", 309.96, 207.67], ["M9", 309.96, 213.67], ["M9", 309.96, 219.67], ["M9", 353.16, 7.67], ["M9", 353.16, 13.67], ["M9", 353.16, 19.67], ["M9", 353.16, 57.67], ["M9", 353.16, 63.67], ["M9", 353.16, 69.67], ["M9", 353.16, 107.67], ["M9", 353.16, 113.67], ["M9", 353.16, 119.67], ["M9", 353.16, 157.67], ["M9", 353.16, 163.67], ["M9", 353.16, 169.67], ["M9", 353.16, 207.67], ["M9", 353.16, 213.67], ["M9", 353.16, 219.67], ["M9", 396.36, 7.67], ["M9", 396.36, 13.67], ["M9", 396.36, 19.67], ["M9", 396.36, 57.67], ["M9", 396.36, 63.67], ["M9", 396.36, 69.67], ["M9", 396.36, 107.67], ["M9", 396.36, 113.67], ["M9", 396.36, 119.67], ["M9", 396.36, 157.67], ["M9", 396.36, 163.67], ["M9", 396.36, 169.67], ["M9", 396.36, 207.67], ["M9", 396.36, 213.67], ["M9", 396.36, 219.67], ["M9", 439.56, 7.67], ["M9", 439.56, 13.67], ["M9", 439.56, 19.67], ["M9", 439.56, 57.67], ["M9", 439.56, 63.67], ["M9", 439.56, 69.67], ["M9", 439.56, 107.67], ["M9", 439.56, 113.67], ["M9", 439.56, 119.67], ["M9", 439.56, 157.67], ["M9", 439.56, 163.67], ["M9", 439.56, 169.67], ["M9", 439.56, 207.67], ["M9", 439.56, 213.67], ["M9", 439.56, 219.67]]
+sources.VSS = [["M9", 7.56, 7.67], ["M9", 7.56, 13.67], ["M9", 7.56, 19.67], ["M9", 7.56, 57.67], ["M9", 7.56, 63.67], ["M9", 7.56, 69.67], ["M9", 7.56, 107.67], ["M9", 7.56, 113.67], ["M9", 7.56, 119.67], ["M9", 7.56, 157.67], ["M9", 7.56, 163.67], ["M9", 7.56, 169.67], ["M9", 7.56, 207.67], ["M9", 7.56, 213.67], ["M9", 7.56, 219.67], ["M9", 50.76, 7.67], ["M9", 50.76, 13.67], ["M9", 50.76, 19.67], ["M9", 50.76, 57.67], ["M9", 50.76, 63.67], ["M9", 50.76, 69.67], ["M9", 50.76, 107.67], ["M9", 50.76, 113.67], ["M9", 50.76, 119.67], ["M9", 50.76, 157.67], ["M9", 50.76, 163.67], ["M9", 50.76, 169.67], ["M9", 50.76, 207.67], ["M9", 50.76, 213.67], ["M9", 50.76, 219.67], ["M9", 93.96, 7.67], ["M9", 93.96, 13.67], ["M9", 93.96, 19.67], ["M9", 93.96, 57.67], ["M9", 93.96, 63.67], ["M9", 93.96, 69.67], ["M9", 93.96, 107.67], ["M9", 93.96, 113.67], ["M9", 93.96, 119.67], ["M9", 93.96, 157.67], ["M9", 93.96, 163.67], ["M9", 93.96, 169.67], ["M9", 93.96, 207.67], ["M9", 93.96, 213.67], ["M9", 93.96, 219.67], ["M9", 137.16, 7.67], ["M9", 137.16, 13.67], ["M9", 137.16, 19.67], ["M9", 137.16, 57.67], ["M9", 137.16, 63.67], ["M9", 137.16, 69.67], ["M9", 137.16, 107.67], ["M9", 137.16, 113.67], ["M9", 137.16, 119.67], ["M9", 137.16, 157.67], ["M9", 137.16, 163.67], ["M9", 137.16, 169.67], ["M9", 137.16, 207.67], ["M9", 137.16, 213.67], ["M9", 137.16, 219.67], ["M9", 180.36, 7.67], ["M9", 180.36, 13.67], ["M9", 180.36, 19.67], ["M9", 180.36, 57.67], ["M9", 180.36, 63.67], ["M9", 180.36, 69.67], ["M9", 180.36, 107.67], ["M9", 180.36, 113.67], ["M9", 180.36, 119.67], ["M9", 180.36, 157.67], ["M9", 180.36, 163.67], ["M9", 180.36, 169.67], ["M9", 180.36, 207.67], ["M9", 180.36, 213.67], ["M9", 180.36, 219.67], ["M9", 223.56, 7.67], ["M9", 223.56, 13.67], ["M9", 223.56, 19.67], ["M9", 223.56, 57.67], ["M9", 223.56, 63.67], ["M9", 223.56, 69.67], ["M9", 223.56, 107.67], ["M9", 223.56, 113.67], ["M9", 223.56, 119.67], ["M9", 223.56, 157.67], ["M9", 223.56, 163.67], ["M9", 223.56, 169.67], ["M9", 223.56, 207.67], ["M9", 223.56, 213.67], ["M9", 223.56, 219.67], ["M9", 266.76, 7.67], ["M9", 266.76, 13.67], ["M9", 266.76, 19.67], ["M9", 266.76, 57.67], ["M9", 266.76, 63.67], ["M9", 266.76, 69.67], ["M9", 266.76, 107.67], ["M9", 266.76, 113.67], ["M9", 266.76, 119.67], ["M9", 266.76, 157.67], ["M9", 266.76, 163.67], ["M9", 266.76, 169.67], ["M9", 266.76, 207.67], ["M9", 266.76, 213.67], ["M9", 266.76, 219.67], ["M9", 309.96, 7.67], ["M9", 309.96, 13.67], ["M9", 309.96, 19.67], ["M9", 309.96, 57.67], ["M9", 309.96, 63.67], ["M9", 309.96, 69.67], ["M9", 309.96, 107.67], ["M9", 309.96, 113.67], ["M9", 309.96, 119.67], ["M9", 309.96, 157.67], ["M9", 309.96, 163.67], ["M9", 309.96, 169.67], ["M9", 309.96, 207.67], ["M9", 309.96, 213.67], ["M9", 309.96, 219.67], ["M9", 353.16, 7.67], ["M9", 353.16, 13.67], ["M9", 353.16, 19.67], ["M9", 353.16, 57.67], ["M9", 353.16, 63.67], ["M9", 353.16, 69.67], ["M9", 353.16, 107.67], ["M9", 353.16, 113.67], ["M9", 353.16, 119.67], ["M9", 353.16, 157.67], ["M9", 353.16, 163.67], ["M9", 353.16, 169.67], ["M9", 353.16, 207.67], ["M9", 353.16, 213.67], ["M9", 353.16, 219.67], ["M9", 396.36, 7.67], ["M9", 396.36, 13.67], ["M9", 396.36, 19.67], ["M9", 396.36, 57.67], ["M9", 396.36, 63.67], ["M9", 396.36, 69.67], ["M9", 396.36, 107.67], ["M9", 396.36, 113.67], ["M9", 396.36, 119.67], ["M9", 396.36, 157.67], ["M9", 396.36, 163.67], ["M9", 396.36, 169.67], ["M9", 396.36, 207.67], ["M9", 396.36, 213.67], ["M9", 396.36, 219.67], ["M9", 439.56, 7.67], ["M9", 439.56, 13.67], ["M9", 439.56, 19.67], ["M9", 439.56, 57.67], ["M9", 439.56, 63.67], ["M9", 439.56, 69.67], ["M9", 439.56, 107.67], ["M9", 439.56, 113.67], ["M9", 439.56, 119.67], ["M9", 439.56, 157.67], ["M9", 439.56, 163.67], ["M9", 439.56, 169.67], ["M9", 439.56, 207.67], ["M9", 439.56, 213.67], ["M9", 439.56, 219.67]]
 
 [[crossing]]
 scheme = "reset"

@@ -39,10 +39,15 @@ foreach net {VDD VSS} first {0 1} row_shift {0.5 0.0} {
     incr index
     lassign $strap x_low y_low x_high y_high
     set x [expr {($x_low + $x_high) / 2.0}]
+    # The westmost VSS strap lies 7.56 um from the die edge, so its pads move inward onto the
+    # die while the strap stays under them. Dropping that column left the west edge 50 um from
+    # the nearest VSS bump.
+    set pad_x [expr {min(max($x, $pad / 2), $die_width - $pad / 2)}]
+    if {$x_low < $pad_x - $pad / 2 || $x_high > $pad_x + $pad / 2} continue
     set lowest [expr {$centre + ($row_shift - ceil($centre / $row_pitch)) * $row_pitch}]
     for {set y $lowest} {$y < $die_height} {set y [expr {$y + $row_pitch}]} {
-      if {$y - $pad / 2 < 0 || $y + $pad / 2 > $die_height || $x - $pad / 2 < 0 || $x + $pad / 2 > $die_width} continue
-      if {$x + $pad / 2 > [lindex $keepout 0] && $y + $pad / 2 > [lindex $keepout 1]} continue
+      if {$y - $pad / 2 < 0 || $y + $pad / 2 > $die_height} continue
+      if {$pad_x + $pad / 2 > [lindex $keepout 0] && $y + $pad / 2 > [lindex $keepout 1]} continue
       if {$y - $pad / 2 < $y_low || $y + $pad / 2 > $y_high} continue
       incr bumps
       foreach offset $feed_offsets {
