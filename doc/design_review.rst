@@ -133,6 +133,11 @@ runs/.
      - moderate
      - The threshold-swap stage keeps the flow's setup allowance into the tiles, as the stages before the reroute do.
      - runs/top_route_10.rst and runs/own_checks_8.rst, flat setup +8.2 ps at SS
+   * - CL-15
+     - The bump map dropped the VSS column on the westmost strap, whose pads would reach 0.44 um past the die, so the west edge was fed from 50.76 um and the top's VSS drop read 1.94% against a share of 2.0%.
+     - minor
+     - A pad that would reach past the die edge moves inward while its strap stays under it, which gives 55 VSS bumps.
+     - runs/top_ir_1.rst, VSS drop 1.39% on the same database
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

@@ -10,7 +10,7 @@ limits. The function and registers are in the Lualaba-NNE specification and the 
 specification.
 
 Every figure below is of release 1.0, the 80-row tile and the top built on it, which both
-sign off (runs/top_route_10.rst, runs/own_checks_8.rst and runs/release_1_0.rst). The limits
+sign off (runs/release_1_0.rst, built from commit 41397a7). The limits
 that are still open are listed at the end.
 
 Outline
@@ -111,18 +111,21 @@ VDD        M9      22      1.6 um wide, 3.2 um east of    as VSS
 
 The block is fed from bumps over its M9 straps, 16 um pads on every other strap of each rail.
 A rail's bumps stand 43.2 um apart across the die and 50 um apart along the straps, centred on
-the die's mid-height, and the two rails are offset by half of that both ways, so no point of
-the core is more than about 35 um from a bump of either rail. A pad must lie on the die, on
-its strap and clear of the keep-out.
+the die's mid-height, and the two rails are offset by half of that both ways. A pad must lie
+on the die, over its strap and clear of the keep-out. The westmost VSS strap lies 7.56 um
+from the die's west edge, so the pads of that column are centred 0.44 um east of it, at
+8.0 um, with the strap still wholly under them.
 
 ====== ================================== ===================================
 rail   pad centres, x                     pad centres, y
 ====== ================================== ===================================
 VDD    32.36 + 43.2j um, j = 0 to 10      38.67, 88.67, 138.67 and 188.67 um
-VSS    50.76 + 43.2j um, j = 0 to 9       13.67 + 50k um, k = 0 to 4
+VSS    8.0 um, and 50.76 + 43.2j um,      13.67 + 50k um, k = 0 to 4
+       j = 0 to 9
 ====== ================================== ===================================
 
-On the routed top of runs/top_route_10.rst this gives 44 VDD and 50 VSS bumps.
+This gives 44 VDD and 55 VSS bumps. No point of the die is more than 50 um from a VDD bump
+(the south-west corner) or 41 um from a VSS bump (the east edge).
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -134,7 +137,7 @@ add, the budget is split between them as follows.
 level       share     feed                                   result
 =========== ========= ====================================== =========================
 tile        1.0%      its M6 supply pins                     0.27% on VDD, 0.25% on VSS
-top         2.0%      the bump points on M9                  1.32% on VDD, 1.94% on VSS
+top         2.0%      the bump points on M9                  1.32% on VDD, 1.39% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -145,7 +148,7 @@ Power
 -----
 
 The power figures come from bench runs on the final netlists with their parasitics, at the
-typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/own_checks_8.rst).
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_0.rst).
 Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
 valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 
@@ -316,7 +319,6 @@ Known limits
   views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
   passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 40 ps allowance for it, and
   flat timing meets with +8.2 ps at SS (runs/own_checks_8.rst).
-* The top's VSS drop of 1.94% leaves 0.06 points of its 2.0% share.
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

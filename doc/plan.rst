@@ -401,13 +401,15 @@ M5 straps of its own at half the core's pitch, which cross its M4 supply stripes
 M8, since most of the drop lay in the SRAMs' own feed. The stacked vias from M5 to M8 keep
 six rows of cuts, because their M6 landings may be at most 640 nm tall.
 
-The top is fed from bumps over its M9 straps, 44 for VDD and 50 for VSS, each a 16 um pad.
+The top is fed from bumps over its M9 straps, 44 for VDD and 55 for VSS, each a 16 um pad.
 A rail's bumps stand two strap pitches (43.2 um) apart across the die and 50 um apart along
-it, and the two rails are offset by half of that both ways, so that no point of the core
-is more than about 35 um from a bump of either rail. The drop analysis is fed at three
-points on the strap under each pad, which ``flow/lualaba_nne/bumps.tcl`` prints from the
-placed top for the sign-off configuration. The static drop of 3% per rail is shared as
-1.0% inside a tile and 2.0% in the top's grid, since the two add.
+it, and the two rails are offset by half of that both ways. A pad that would reach past the
+die edge moves inward while its strap stays under it, which keeps the VSS column on the
+westmost strap. No point of the die is then more than 50 um from a bump of either rail. The
+drop analysis is fed at three points on the strap under each pad, which
+``flow/lualaba_nne/bumps.tcl`` prints from the placed top for the sign-off configuration.
+The static drop of 3% per rail is shared as 1.0% inside a tile and 2.0% in the top's grid,
+since the two add.
 
 Sizes
 ~~~~~

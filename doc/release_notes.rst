@@ -5,9 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of the Lualaba-NNE hard macro: the tile and the top built
-with the flow of commit 95dd518 on the RTL frozen at commit fcb77a7 and changed once at
-0a5b5e3. Both levels end SIGNOFF PASS with the release bars, the tile with 28 checks and the
-top with 31, and our own checks pass on the same databases (runs/release_1_0.rst).
+from commit 41397a7, on the RTL frozen at commit fcb77a7 and changed once at 0a5b5e3. One
+``make signoff`` built it from a clean checkout in an empty build folder. Both levels end
+SIGNOFF PASS with the release bars, the tile with 28 checks and the top with 31, and our own
+checks and the hand-off read-back pass on the same databases (runs/release_1_0.rst).
 
 The hand-off is built by ``make handoff`` into ``build/handoff/``. It holds, for the tile and
 the top, the GDS (the top's with the tile's layout merged in), the LEF abstract, the final
@@ -23,7 +24,7 @@ tile                           49.68 x 174.96 um, 57.7% routed utilization
 clock                          1.0 GHz at SS, setup +15.0 ps at the top
 hold at FF                     +5.2 ps at the top, +5.9 ps in the tile
 flat timing                    setup +8.2 ps at SS, hold +5.2 ps at FF
-static IR drop                 top 1.94% worst, tile 0.27% worst
+static IR drop                 top 1.39% worst, tile 0.27% worst
 standard-cell power, TT        10.80 mW idle, 137.69 mW at line rate,
                                160.77 mW at full load
 SLVT share                     2.1% of the block's cells
@@ -33,13 +34,10 @@ flops behind clock gates       94.9%
 Open items
 ----------
 
-* A ``make signoff`` from an empty build folder in one piece has not been run at the release
-  commit. The release build ran its steps in order, with the top's views committed between its
-  hand-off and its sign-off and its last three top stages rerun after a flow change
-  (runs/release_1_0.rst).
+* The drop figures hold for the bump map of the integration notes, 44 VDD and 55 VSS bumps. A
+  package's bump map must keep those places, or the drop must be analysed again.
 * The top's Liberty view has no arc for ``cfg_clk_out``. The forwarded clock is timed from the
   netlist, SPEF and SDC.
-* The top's VSS drop of 1.94% is close to the top's 2.0% share of the drop budget.
 * Two mutants survive that no port shows, one in the tile and one at the top
   (runs/verification.rst).
 * ``fakeram_256x64`` is an abstract, typical-only model, so every SRAM timing and power figure

@@ -24,7 +24,7 @@ tile_route_5,nne_tile,final,0.007,0.000,0.005,0,0,4681.6,31650,3feeb5b
 top_route_8,lualaba_nne,final,0.013,0.000,0.009,0,0,1698.7,13544,b37c568
 top_route_9,lualaba_nne,final,0.020,0.000,-0.006,0,0,1703.6,,921673d
 top_route_10,lualaba_nne,final,0.016,0.000,0.005,0,0,1703.4,13352,36a39ba
-release_1_0,nne_tile,final,0.007,0.000,0.006,0,0,4688.0,31678,95dd518
-release_1_0,lualaba_nne,final,0.015,0.000,0.005,0,0,1703.4,13352,95dd518
+release_1_0,nne_tile,final,0.007,0.000,0.006,0,0,4688.0,31678,41397a7
+release_1_0,lualaba_nne,final,0.015,0.000,0.005,0,0,1703.4,13352,41397a7
 top_clock_4,lualaba_nne,global_route,-0.034,-0.053,,0,,,,e990b85
 top_ir_1,lualaba_nne,final,,,,,,,,41397a7

@@ -11,14 +11,13 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Release 1.0 is the 80-row build of runs/top_route_10.rst and runs/release_1_0.rst, with the
-flow of commit 95dd518. It was built in an empty build folder from commit 36a39ba, and the top's
-last three stages ran again after the change of 95dd518. Both levels end **SIGNOFF PASS** with the
-release bars: the tile with 28 checks and the top with 31, the die-area goal among them. Our own
-checks pass on the same databases (runs/own_checks_8.rst): flat timing at SS and FF in both
-modes, scan shift through all 18 chains, the targets and the three power figures. The figures
-below and in runs/signoff.csv are of that build, and every sign-off figure comes from a run that
-`signoff` wrote with `--record` or compared with the record under `--release`.
+Release 1.0 is the build of commit 41397a7, made by one `make signoff SIGNOFF_FLAGS=--release`
+on eight threads from a clean checkout in an empty build folder (runs/release_1_0.rst). Both
+levels end **SIGNOFF PASS** with the release bars: the tile with 28 checks and the top with 31,
+the die-area goal among them. In the same run our own checks pass on the same databases: flat
+timing at SS and FF in both modes, scan shift through all 18 chains, the targets and the three
+power figures, and the hand-off read-back passes on every view. The figures below and in
+runs/signoff.csv are of that build. Later commits change only documents, run records and the drop-map script of runs/top_ir_1.rst.
 
 The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
 and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
@@ -29,6 +28,12 @@ constant, and the RTL now registers only the bits that change.
 
 Closed in the last passes:
 
+* The release build in one piece. The tile's and the top's final netlists and DEF came out
+  byte for byte as in the earlier build of runs/top_route_10.rst, and every committed view
+  equals the one rebuilt.
+* The top's VSS drop. The bump map had dropped the VSS column on the westmost strap, whose pads
+  would reach 0.44 um past the die. With that column kept, the drop fell from 1.94% to 1.39%
+  (runs/top_ir_1.rst).
 * The top on the 80-row tile. The tree stage places each tile's clock delay buffer under the
   tile's clock pin, and the ECO route re-centres the port registers on routed parasitics and
   repairs the sample inputs' hold at SS (runs/top_clock_3.rst, runs/top_route_9.rst,
@@ -40,11 +45,8 @@ Closed in the last passes:
 
 Open:
 
-* `make signoff` from an empty build folder was not run in one piece at the release commit.
-  The build of runs/release_1_0.rst ran its steps in order, with the top's views committed
-  between the top's hand-off and its sign-off, and its last three top stages rerun after the
-  threshold-swap change. That record says what ran where.
-* The top's VSS drop of 1.94% is close to its 2.0% share, and its cause was not traced.
+* The drop figures hold for the bump map of the integration notes. A package's bump map must
+  keep those places, or the drop must be analysed again.
 * The top's hold buffers number 4,774. A hold margin of 15 ps at the tree stage, in place of
   10, ended with 4,997 after routing and worse setup at global route (runs/top_clock_4.rst).
 * The top's Liberty view has no arc for `cfg_clk_out`.
@@ -55,37 +57,37 @@ Open:
 
 ## Targets and results
 
-Figures are of release 1.0, from the whole sign-off runs with the release bars, the top's run
-with `--record` and our own checks on the same databases.
+Figures are of release 1.0, commit 41397a7, from the sign-off runs with the release bars and
+our own checks on the same databases, all in the one `make signoff` of runs/release_1_0.rst.
 
-| target | limit | release 1.0 | runs |
+| target | limit | release 1.0 (41397a7) | runs |
 |---|---|---|---|
 | throughput | 32 symbols per valid cycle | 32 | top sign-off bench, runs/release_1_0.rst |
 | latency, every decision | at most 20 cycles | 10 | top sign-off bench, runs/release_1_0.rst |
 | bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels | runs/release_1_0.rst |
 | mutants | 85% of 30, 70% of 20 | both levels pass; survivors tile 99 and top 99 | runs/release_1_0.rst |
 | coverage | 90% lines and branches | pass at both levels | runs/release_1_0.rst |
-| tile cells | about 27,000 | 28,409 synthesized, 31,678 routed with taps | runs/release_1_0.rst, runs/own_checks_8.rst |
-| top cells | about 10,000 | 5,134 synthesized, 13,352 routed | runs/release_1_0.rst, runs/own_checks_8.rst |
+| tile cells | about 27,000 | 28,409 synthesized, 31,678 routed with taps | runs/release_1_0.rst |
+| top cells | about 10,000 | 5,134 synthesized, 13,352 routed | runs/release_1_0.rst |
 | tile setup at SS, 1.0 GHz | slack not negative | +6.9 ps | runs/release_1_0.rst |
 | tile hold at FF | slack not negative | +5.9 ps | runs/release_1_0.rst |
 | tile port skew | at most 50 ps | 35.5 ps at SS | runs/release_1_0.rst |
-| top setup at SS | slack not negative | +15.0 ps | runs/top_route_10.rst |
-| top hold | slack not negative | +5.2 ps at FF | runs/top_route_10.rst |
-| top port skew | at most 50 ps | 36.0 ps at SS | runs/top_route_10.rst |
-| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 51.7 ps at SS | runs/top_route_10.rst |
-| flat timing | slack not negative | setup +8.2 ps at SS, hold +7.0 ps at SS and +5.2 ps at FF, port paths +5.5 ps at worst | runs/own_checks_8.rst |
-| late enable at the clock gates | slack not negative | +117.7 ps at SS, +330.6 ps at FF | runs/own_checks_8.rst |
+| top setup at SS | slack not negative | +15.0 ps | runs/release_1_0.rst |
+| top hold | slack not negative | +5.2 ps at FF | runs/release_1_0.rst |
+| top port skew | at most 50 ps | 36.0 ps at SS | runs/release_1_0.rst |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 51.7 ps at SS | runs/release_1_0.rst |
+| flat timing | slack not negative | setup +8.2 ps at SS, hold +7.0 ps at SS and +5.2 ps at FF, port paths +5.5 ps at worst | runs/release_1_0.rst |
+| late enable at the clock gates | slack not negative | +117.7 ps at SS, +330.6 ps at FF | runs/release_1_0.rst |
 | router markers | none | 0 at both levels | runs/release_build_1.rst, runs/top_route_10.rst |
 | DRC | no class beyond a stock block's | pass at both levels | runs/release_1_0.rst |
 | static IR drop, tile | 1.0% | 0.27% VDD, 0.25% VSS | runs/release_1_0.rst |
-| static IR drop, top | 2.0% | 1.32% VDD, 1.94% VSS | runs/release_1_0.rst |
+| static IR drop, top | 2.0% | 1.32% VDD, 1.39% VSS | runs/release_1_0.rst, runs/top_ir_1.rst |
 | die area | at most 110,000 um2 | 107,443 um2 (472.608 x 227.340 um) | runs/release_1_0.rst |
-| routed tile utilization | 57% to 58% | 57.7% | runs/own_checks_8.rst |
-| keep-out | no cells, no signal wires | none of either | runs/own_checks_8.rst |
-| SLVT share | at most 28% | 2.1% of the block | runs/own_checks_8.rst |
-| flops behind clock gates | at least 90% | 94.9% of the block | runs/own_checks_8.rst |
-| idle and line-rate power | at most 15% and 90% of full load | idle 6.7%, line rate 85.6% (10.80, 137.69 and 160.77 mW of standard cells, TT) | runs/own_checks_8.rst |
+| routed tile utilization | 57% to 58% | 57.7% | runs/release_1_0.rst |
+| keep-out | no cells, no signal wires | none of either | runs/release_1_0.rst |
+| SLVT share | at most 28% | 2.1% of the block | runs/release_1_0.rst |
+| flops behind clock gates | at least 90% | 94.9% of the block | runs/release_1_0.rst |
+| idle and line-rate power | at most 15% and 90% of full load | idle 6.7%, line rate 85.6% (10.80, 137.69 and 160.77 mW of standard cells, TT) | runs/release_1_0.rst |
 
 ## Layout of the repository
 
@@ -124,11 +126,10 @@ with its self-test, and it ends with a line of passed and failed steps.
 levels from a clean checkout to GDS, builds each level's hand-off views and runs `signoff` on
 it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
 figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
-ends with a list of the steps that failed. It takes hours, so it runs outside CI. On eight
-threads, in the build of runs/release_1_0.rst, the tile took 80 minutes from synthesis to its
-final database, 66 of them in routing, and the top took 78 minutes to GDS, 28 of them in the
-ECO route's detailed routing. The top's sign-off run took 45 minutes, drc most of it, and the
-tile's 25.
+ends with a list of the steps that failed. It takes hours, so it runs outside CI. In the build
+of runs/release_1_0.rst, on eight threads, the whole run took 3 hours 52 minutes. The tile took 84 minutes
+from synthesis to its final database and the top 68 minutes to GDS. The top's sign-off run took
+39 minutes, drc most of it, and the tile's 13, beside the top's flow.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the final
 databases: GDS, LEF, Liberty at SS and FF, netlists, SPEF and stand-alone SDC for each mode,
