@@ -59,4 +59,5 @@ VDD worst point is in the west column, because the alternation of the rails skip
 at 10.76 um. We did not add a VDD column there, since its pads would stand 25 um from those of
 the new VSS column. The bump map is the analysis's assumption. A package's bump map must keep
 these places, or the drop must be analysed again on its own. Only ``power`` and ``ir`` ran in
-this run, and the release build's whole sign-off run gives the figures that the README quotes.
+this run. The whole release run of runs/release_1_0.rst, from a clean build at 41397a7, read
+the same drops, 1.32% on VDD and 1.39% on VSS.

@@ -17,7 +17,8 @@ levels end **SIGNOFF PASS** with the release bars: the tile with 28 checks and t
 the die-area goal among them. In the same run our own checks pass on the same databases: flat
 timing at SS and FF in both modes, scan shift through all 18 chains, the targets and the three
 power figures, and the hand-off read-back passes on every view. The figures below and in
-runs/signoff.csv are of that build. Later commits change only documents, run records and the drop-map script of runs/top_ir_1.rst.
+runs/signoff.csv are of that build. Later commits change only documents, run records and the
+drop-map script of runs/top_ir_1.rst.
 
 The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
 and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
