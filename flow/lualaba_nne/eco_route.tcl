@@ -2,27 +2,33 @@
 source flow/common/session.tcl
 source flow/lualaba_nne/extract.tcl
 set corners [list $corner_slow $corner_fast]
-set input $build_dir/5_eco.odb
+# A second pass starts from the first one's result, when that left port registers outside their
+# window or hold misses once routed.
+set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
+set input_stage [expr {$pass == 1 ? "5_eco" : "5_eco_route"}]
+set input $build_dir/$input_stage.odb
 set output $build_dir/5_eco_route.odb
+set again $build_dir/5_eco_route.again
 
 # Extraction drops the router's patches from the session's database (see eco.tcl), so the
 # parasitics come from a session of their own, and this one only reads them.
 if {[info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "extract"} {
-  open_stage 5_eco.odb $corners
+  open_stage $input_stage.odb $corners
   set_parasitic_models
-  read_routed_parasitics 5_eco $corners
+  read_routed_parasitics $input_stage $corners
   exit
 }
 
-open_stage 5_eco.odb $corners
+file delete $again
+open_stage $input_stage.odb $corners
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitic_models
 set_cell_choices
-set spef $build_dir/5_eco.spef
+set spef $build_dir/$input_stage.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
-  error "ECO route: $spef is missing or older than 5_eco.odb"
+  error "ECO route: $spef is missing or older than $input_stage.odb"
 }
 foreach corner $corners { read_spef -corner $corner $spef }
 # Port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -249,14 +255,14 @@ foreach pin $port_pins {
 puts "ECO route: [dict size $early_nets] clock nets of early port registers, [llength $late_pins] late port registers behind a delay buffer"
 
 if {![llength $slew_list] && ![llength $hold_list] && ![dict size $early_nets] && ![llength $late_pins]} {
-  file copy -force $input $output
-  puts "ECO route: nothing to repair, 5_eco.odb passes through unchanged"
+  if {$input ne $output} { file copy -force $input $output }
+  puts "ECO route: nothing to repair, $input_stage.odb passes through unchanged"
   exit
 }
 
 # The guides of the route stage cover the wires of every net that the ECO leaves alone.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-read_guides $build_dir/5_route.guide
+read_guides $build_dir/[expr {$pass == 1 ? "5_route" : "5_eco_route"}].guide
 global_route -start_incremental
 
 # Port registers' clocks
@@ -264,8 +270,8 @@ set port_buffer BUFx8_ASAP7_75t_L
 set port_added 0
 dict for {name iterms} $early_nets {
   set source [$block findNet $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] eco_port_delay_$port_added]
-  set net [odb::dbNet_create $block eco_port_delay_${port_added}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] eco_port_delay_${pass}_$port_added]
+  set net [odb::dbNet_create $block eco_port_delay_${pass}_${port_added}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
@@ -397,8 +403,8 @@ dict for {name loads} $slew_nets {
 }
 
 if {![dict size $edited]} {
-  file copy -force $input $output
-  puts "ECO route: no cell could be added or resized, 5_eco.odb passes through unchanged"
+  if {$input ne $output} { file copy -force $input $output }
+  puts "ECO route: no cell could be added or resized, $input_stage.odb passes through unchanged"
   exit
 }
 
@@ -438,6 +444,7 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $added cells added, [dict size $edited] placed, $touched pins of theirs on signal nets, wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_route_congestion.rpt
+write_guides $build_dir/5_eco_route.guide
 
 # Detailed route. It can stop on a pin without access point (DRT-1231) of a net that was not
 # touched, which then gets its wire destroyed and the route runs again.
@@ -493,5 +500,22 @@ puts "ECO route: after routing, [llength $slew_list] pins over $slew_target ps, 
 foreach entry $slew_list { puts [format "  slew %s %.1f ps" [iterm_name [lindex $entry 0]] [lindex $entry 1]] }
 foreach entry $hold_list { puts [format "  hold %s %.1f ps" [get_full_name [lindex $entry 0]] [sta::time_sta_ui [lindex $entry 1]]] }
 report_port_registers "after routing" $port_pins
+
+# Slew buffers on clock nets and the reroute move the port registers' clocks after they were
+# centred: in one run a buffer on a 192 um tree net took 32 sample registers 75 ps ahead of the
+# mean. A second pass then centres them on the routed parasitics.
+set port_window 45.0
+set port_mean [mean_clock_arrival clk $corner_slow]
+set outside [llength [lmap pin $port_pins {
+  expr {abs([clock_arrival $pin] - $port_mean) > $port_window ? $pin : [continue]}
+}]]
+if {$outside || [llength $hold_list]} {
+  puts "ECO route: pass $pass leaves $outside port registers over $port_window ps from the mean and [llength $hold_list] hold misses"
+  if {$pass == 1} {
+    set channel [open $again w]
+    puts $channel "$outside [llength $hold_list]"
+    close $channel
+  }
+}
 report_check_types -max_slew -violators -digits 1
 report_cell_mix

@@ -23,9 +23,12 @@ $(eval $(call stage,eco,$(BUILD)/5_route.odb $(SESSION) $(SDC_FILES) flow/lualab
 $(BUILD)/5_route.guide: $(BUILD)/5_route.odb ;
 
 # Buffers and stronger drivers for the last slew and hold misses, with an incremental route. It
-# passes the database through when there is nothing to repair.
+# passes the database through when there is nothing to repair, and runs a second pass on its own
+# result when the first leaves port registers outside their window or hold misses.
 $(eval $(call stage,eco_route,$(BUILD)/5_eco.odb $(BUILD)/5_route.guide $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/eco_route.tcl,\
-  $(BUILD)/5_eco_route.odb,{ ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl && $(OPENROAD) flow/lualaba_nne/eco_route.tcl; }))
+  $(BUILD)/5_eco_route.odb,{ ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl && $(OPENROAD) flow/lualaba_nne/eco_route.tcl \
+    && { [ ! -e $(BUILD)/5_eco_route.again ] || { ECO_ROUTE_PASS=2 ECO_ROUTE_STEP=extract $(OPENROAD) flow/lualaba_nne/eco_route.tcl \
+    && ECO_ROUTE_PASS=2 $(OPENROAD) flow/lualaba_nne/eco_route.tcl; }; }; }))
 
 # Threshold swaps for setup on the rerouted database, which move no wire
 $(eval $(call stage,eco_swap,$(BUILD)/5_eco_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/eco_swap.tcl flow/lualaba_nne/margins.tcl flow/common/threshold_swap.tcl,\
