@@ -140,6 +140,11 @@ runs/.
      - minor
      - A pad that would reach past the die edge moves inward while its strap stays under it, which gives 55 VSS bumps.
      - runs/top_ir_1.rst, VSS drop 1.39% on the same database
+   * - CL-16
+     - A slew buffer that the ECO route puts on a tree net moves the clock of every register below it, after the port registers were centred. On the release 1.1 top a buffer halfway along a 192 um tree net took 32 sample registers 74.7 ps ahead of the mean, and a scan link after them to -19.9 ps of hold at FF.
+     - serious
+     - The ECO route runs a second pass on its own routed result when a port register lies more than 45 ps from the mean or a clk hold endpoint misses.
+     - runs/top_clock_6.rst, port skew 49.0 ps at SS and hold +6.6 ps at FF
 
    * - CK-1
      - The x4 buffer that stands in for the root gate on the ungated branch was taken at 18 to 25 ps against the gate's 50 ps, and an x4 cluster buffer on eight ungated registers at 47 to 105 ps ahead of a gated tap, outside the plan's window and the port-register limit.
@@ -155,12 +160,44 @@ runs/.
      - ``cfg_clk_out`` was fed from the root of the ``cfg_clk`` tree, so it left the block ahead of the ``cfg_clk`` registers that the AXI4-Lite budgets count from. Measured on release 1.0: the port at 469 ps and the registers' mean at 599.5 ps at SS, 130 ps apart, which a master clocked by ``cfg_clk_out`` would have to hold its outputs through.
      - serious
      - The tree stage connects ``cfg_clk_out`` to the net of the ``cfg_clk`` tree nearest the port whose arrival lies within 10 ps of that mean.
-     - The top's tree stage log (``cfg_clk_out from``), first run on the release 1.1 tile, where the chosen net lay 8.5 ps from the mean and 6 um from the port. The top has not been signed off with it yet.
+     - The top's tree stage log (``cfg_clk_out from``), where the chosen net lay 8.5 ps from the mean and 6 um from the port, and the top's sign-off of runs/top_clock_6.rst, which passes with it.
    * - CK-4
      - A scan link between flops on two taps that part after the trunk needs some 90 ps of hold at SS with the derates, more than a flop's clock-to-output.
      - minor
      - No change to the order. The chains already finish each gate's flops before moving on, so such a link occurs once per gate change, and the tile's hold repair covers it. The hold-buffer report counts 119 hold buffers ahead of scan inputs in the tile, against 220 in release 1.0.
      - runs/tile_clock_3.rst, hold-buffer table of the tile
+
+Release 1.1 asks for a designed clock tree in the tile and the savings that follow at the top.
+Each of its items has a row here with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 20 32
+
+   * - item
+     - asked
+     - state
+     - covered by
+   * - R11-1
+     - The tile's tree drawn by script above the clock gates, every register at most 340 ps at SS, no delay buffers on the ungated branch, skew no worse than release 1.0's.
+     - met
+     - runs/tile_clock_3.rst, registers at 265 to 313 ps, skew 48.1 ps (60.5), no delay buffer
+   * - R11-2
+     - The top's registers' mean at most 600 ps at SS, the trunk to the tile pins derived, and the view allowances sized to the measured gap.
+     - mean and trunk met, allowances measured but not changed
+     - runs/top_clock_6.rst, mean 535.5 ps (728), and runs/view_gap_2.rst
+   * - R11-3
+     - The top's hold buffers at most 3,200 in the final database, by class.
+     - missed by 19
+     - runs/top_clock_6.rst, 3,219 (4,774)
+   * - R11-4
+     - Standard-cell power at full load below release 1.0's 160.77 mW, with idle and line rate within 15% and 90% of it.
+     - met
+     - runs/top_clock_6.rst, 131.82 mW (160.77), idle 5.5%, line rate 84.6%
+   * - R11-5
+     - Both levels signed off with ``--record``, then one release build from a clean checkout.
+     - recorded runs pass, release build not run
+     - runs/tile_clock_3.rst and runs/top_clock_6.rst
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

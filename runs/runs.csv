@@ -30,3 +30,5 @@ top_clock_4,lualaba_nne,global_route,-0.034,-0.053,,0,,,,e990b85
 top_ir_1,lualaba_nne,final,,,,,,,,41397a7
 top_clock_5,lualaba_nne,route,-0.018,-0.074,,0,0,,,80a0759
 tile_clock_3,nne_tile,final,0.015,0.000,0.004,0,0,4588.0,30776,c979ced
+top_clock_6,lualaba_nne,final,0.017,0.000,0.007,0,0,1545.4,11763,8b7f897
+view_gap_2,lualaba_nne,final,,,,,,,,8b7f897

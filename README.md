@@ -16,9 +16,9 @@ on eight threads from a clean checkout in an empty build folder (runs/release_1_
 levels end **SIGNOFF PASS** with the release bars: the tile with 28 checks and the top with 31,
 the die-area goal among them. In the same run our own checks pass on the same databases: flat
 timing at SS and FF in both modes, scan shift through all 18 chains, the targets and the three
-power figures, and the hand-off read-back passes on every view. The figures below and in
-runs/signoff.csv are of that build. Later commits change only documents, run records and the
-drop-map script of runs/top_ir_1.rst.
+power figures, and the hand-off read-back passes on every view. The table under Targets
+and results is of that build. Later commits carry the work on release 1.1 below, and
+runs/signoff.csv now holds the recorded sign-off runs of release 1.1's tile and top.
 
 The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
 and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
@@ -59,29 +59,50 @@ Open:
 ### Release 1.1, in progress
 
 Release 1.1 gives the tile a clock tree drawn by script above its clock gates (see the
-clock distribution section of doc/plan.rst), which the top then follows. The tile is rebuilt
-and signed off with it: its whole sign-off run on commit c979ced, recorded in
-runs/signoff.csv, ends SIGNOFF PASS with 27 checks. Every tile register is clocked between
-265 and 313 ps at SS (383 to 443 ps in release 1.0), the register skew is 48.1 ps (60.5),
-the tile has 693 clock buffers and no delay buffer (1,432 with 512), 1,499 hold buffers
-(1,651), setup +14.9 ps at SS, hold +4.5 ps at FF, and 9.18 mW of which 1.76 mW in the clock
-network (11.54 and 4.05 mW), all in runs/tile_clock_3.rst.
+clock distribution section of doc/plan.rst), which the top then follows. Both levels are
+now rebuilt with it and pass whole sign-off runs with `--record`, whose figures are in
+runs/signoff.csv: the tile's on commit c979ced with 27 checks (runs/tile_clock_3.rst), and
+the top's on commit 8b7f897 with 30 checks (runs/top_clock_6.rst). The top's views under
+`views/` come from that build. Release 1.1 itself, one `make signoff` with the release bars
+from a clean checkout, has not been built, so the table below still gives release 1.0.
+
+| figure | release 1.0 (41397a7) | release 1.1 runs so far |
+|---|---|---|
+| tile registers' clock arrival at SS | 383 to 443 ps | 265 to 313 ps |
+| tile register skew | 60.5 ps | 48.1 ps |
+| tile clock buffers, of them delay buffers | 1,432, 512 | 693, 0 |
+| tile setup at SS, hold at FF | +6.9 ps, +5.9 ps | +14.9 ps, +4.5 ps |
+| top registers' mean clock arrival at SS | 728 ps | 535.5 ps |
+| top setup at SS, hold at FF | +15.0 ps, +5.2 ps | +16.7 ps, +6.6 ps |
+| top port skew at SS | 36.0 ps | 49.0 ps |
+| top hold buffers | 4,774 | 3,219 |
+| top IR drop, VDD and VSS | 1.32%, 1.39% | 1.07%, 1.36% |
+| standard cells at full load, TT | 160.77 mW, 50.71 mW of clock | 131.82 mW, 23.19 mW of clock |
+| idle and line rate, share of full load | 6.7%, 85.6% | 5.5%, 84.6% |
+
+Flat timing, scan shift and the top's targets pass on the same sign-off files
+(runs/top_clock_6.rst). The gap between the tile views and flat timing shrank with the
+tile's tree, to at most 56.2 ps of hold out of the tiles at SS and 31.1 ps at FF
+(runs/view_gap_2.rst).
 
 Open in release 1.1:
 
+* The release build, its record and the release notes have not been made.
+* The top's hold buffers number 3,219 against the target of 3,200. A trial with the kit's
+  delay cells took the tree stage's hold cells from 2,451 to 819, but its route stage
+  failed on a router connectivity error at a delay cell, and the change is not in the
+  repository (runs/top_clock_6.rst).
+* The view allowances in the top's flow are unchanged. The measured gap supports an early
+  derate of 0.90 in place of 0.85 on the views' delays and 30 ps of setup allowance into
+  the tiles in place of 40, which no build has used yet (runs/view_gap_2.rst).
+* The SRAM clock pins land 41 and 55 ps behind their aim, since the trim's delay buffer is
+  left at the macro's origin. The delay-cell trial placed it under the pin and came within
+  7 and 19 ps, and that fix is not in the repository either.
+* The top's port skew passes with 0.95 ps to spare, since the sample registers sit ahead of
+  the mean.
 * The tile's routed utilization fell to 55.9%, below our band of 57% to 58%, since the tree
   took some 900 cells out of an outline that this release keeps. It is listed in
-  signoff/pending.
-* The top has been rebuilt on the new tile only through detailed route (runs/top_clock_5.rst).
-  Its tree stage builds the trunk to the tile pins with x16 buffers, aims the SRAM clock pins
-  60 ps ahead of our registers' mean and the sample registers 20 ps ahead of it, and forwards
-  `cfg_clk_out` from the `cfg_clk` tree at that clock's mean. Our registers' mean fell from
-  728 to 562 ps at SS and the routed top has 3,219 hold buffers against 4,774, 19 above the
-  target of 3,200 before the ECO stages. The ECO stages, the top's sign-off, flat timing,
-  the view allowances on the new tile and the power figures have not been run.
-* `main` therefore has the top's views and figures of release 1.0 beside the tile's of
-  release 1.1, and `make signoff` on it has not been run. Release 1.0 is rebuilt from
-  commit 41397a7.
+  signoff/pending, and `make targets` fails on it.
 
 ## Targets and results
 
