@@ -78,6 +78,13 @@ miss is the one listed in signoff/pending).
     PASS func FF: between registers worst setup slack 377.3 ps, worst hold slack 4.5 ps, on port paths setup 271.2 ps and hold 13.3 ps, 0 nets without parasitics
     CHECK flat timing: all sessions pass
 
+``make handoff-check`` then read back every view of both levels as an integrator would, with
+the top's views from this build:
+
+::
+
+    CHECK hand-off read-back: 20 of 20 views pass
+
 Hold buffers
 ------------
 

@@ -80,8 +80,8 @@ from a clean checkout, has not been built, so the table below still gives releas
 | standard cells at full load, TT | 160.77 mW, 50.71 mW of clock | 131.82 mW, 23.19 mW of clock |
 | idle and line rate, share of full load | 6.7%, 85.6% | 5.5%, 84.6% |
 
-Flat timing, scan shift and the top's targets pass on the same sign-off files
-(runs/top_clock_6.rst). The gap between the tile views and flat timing shrank with the
+Flat timing, scan shift, the power targets and the top's targets pass on the same sign-off
+files, and the hand-off read-back passes on all 20 views (runs/top_clock_6.rst). The gap between the tile views and flat timing shrank with the
 tile's tree, to at most 56.2 ps of hold out of the tiles at SS and 31.1 ps at FF
 (runs/view_gap_2.rst).
 
