@@ -98,6 +98,11 @@ Open in release 1.1:
 * The SRAM clock pins land 41 and 55 ps behind their aim, since the trim's delay buffer is
   left at the macro's origin. The delay-cell trial placed it under the pin and came within
   7 and 19 ps, and that fix is not in the repository either.
+* A further trial with only those two changes, the SRAM buffer under its pin and the
+  allowances of runs/view_gap_2.rst, was started from the same placement. At the tree stage
+  it has 2,207 hold buffers against 2,451, with `u_axil` to SRAM at 219 (365) and tile to
+  `u_feedback` at 134 (228). It was not routed to the end in time, and it is not in the
+  repository.
 * The top's port skew passes with 0.95 ps to spare, since the sample registers sit ahead of
   the mean.
 * The tile's routed utilization fell to 55.9%, below our band of 57% to 58%, since the tree
