@@ -101,8 +101,8 @@ Open in release 1.1:
 * A further trial with only those two changes, the SRAM buffer under its pin and the
   allowances of runs/view_gap_2.rst, was started from the same placement. At the tree stage
   it has 2,207 hold buffers against 2,451, with `u_axil` to SRAM at 219 (365) and tile to
-  `u_feedback` at 134 (228). It was not routed to the end in time, and it is not in the
-  repository.
+  `u_feedback` at 134 (228). Its hold repair at global route, on 818 endpoints, ran for
+  over an hour without finishing, and we stopped it. It is not in the repository.
 * The top's port skew passes with 0.95 ps to spare, since the sample registers sit ahead of
   the mean.
 * The tile's routed utilization fell to 55.9%, below our band of 57% to 58%, since the tree
