@@ -32,3 +32,5 @@ top_clock_5,lualaba_nne,route,-0.018,-0.074,,0,0,,,80a0759
 tile_clock_3,nne_tile,final,0.015,0.000,0.004,0,0,4588.0,30776,c979ced
 top_clock_6,lualaba_nne,final,0.017,0.000,0.007,0,0,1545.4,11763,8b7f897
 view_gap_2,lualaba_nne,final,,,,,,,,8b7f897
+release_1_1,nne_tile,final,0.015,0.000,0.004,0,0,4540.9,30776,87cde13
+release_1_1,lualaba_nne,final,0.017,0.000,0.007,0,0,1545.4,11754,87cde13
