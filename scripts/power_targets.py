@@ -16,7 +16,7 @@ import time
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import LIBERTY_DIR, ROOT, Failure, cell_models, netlist_of, run, write_if_changed  # noqa: E402
+from scan_shift import LIBERTY_DIR, ROOT, Failure, cell_models, netlist_of, object_folder, run, write_if_changed  # noqa: E402
 
 RUNS = [("idle", "idle"), ("line rate", "workload"), ("full load", "full_load")]
 IDLE_SHARE_LIMIT = 0.15
@@ -191,7 +191,7 @@ def build_bench(netlists, work):
     models = traced_ports_only(models, work)
     main = os.path.join(work, "power_main.cpp")
     write_if_changed(main, MAIN)
-    objects = os.path.join(work, "obj")
+    objects = object_folder(work)
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique", "-O1",

@@ -7,6 +7,7 @@ import argparse
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -65,6 +66,17 @@ def write_if_changed(path, text):
                 return
     with open(path, "w") as stream:
         stream.write(text)
+
+
+def object_folder(work):
+    """Verilator's dependency files name the sources by relative path, so an object folder made
+    from a checkout at another path, through a shared build link, fails to build. It is cleared."""
+    folder = os.path.join(work, "obj")
+    origin = os.path.join(work, "obj.root")
+    if os.path.isdir(folder) and (not os.path.exists(origin) or open(origin).read() != ROOT):
+        shutil.rmtree(folder)
+    write_if_changed(origin, ROOT)
+    return folder
 
 
 def run(command, log, cwd=ROOT, env=None):
@@ -260,7 +272,7 @@ def shift(level, netlists, work):
     harness = os.path.join(work, "scan_harness.sv")
     write_harness(harness, module, ports[module], cycles, pattern_file, trace_file)
 
-    objects = os.path.join(work, "obj")
+    objects = object_folder(work)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--top-module", "scan_harness", "-O1",
                "--Mdir", objects, "-j", str(THREADS), "--build-jobs", str(THREADS), "-o", "shift",
