@@ -184,20 +184,20 @@ Each of its items has a row here with the run that covers it.
      - runs/tile_clock_3.rst, registers at 265 to 313 ps, skew 48.1 ps (60.5), no delay buffer
    * - R11-2
      - The top's registers' mean at most 600 ps at SS, the trunk to the tile pins derived, and the view allowances sized to the measured gap.
-     - mean and trunk met, allowances measured but not changed
-     - runs/top_clock_6.rst, mean 535.5 ps (728), and runs/view_gap_2.rst
+     - mean and trunk met, allowances measured, tried and not changed
+     - runs/top_clock_6.rst, mean 535.5 ps (728), runs/view_gap_2.rst, and runs/top_hold_buffers_2.rst, where the measured allowances gave 3,448 hold buffers after global route (3,219)
    * - R11-3
      - The top's hold buffers at most 3,200 in the final database, by class.
-     - missed by 19
-     - runs/top_clock_6.rst, 3,219 (4,774)
+     - missed by 19, listed in signoff/pending after three further trials
+     - runs/top_clock_6.rst and runs/release_1_1.rst, 3,219 (4,774), and runs/top_hold_buffers_2.rst
    * - R11-4
      - Standard-cell power at full load below release 1.0's 160.77 mW, with idle and line rate within 15% and 90% of it.
      - met
-     - runs/top_clock_6.rst, 131.82 mW (160.77), idle 5.5%, line rate 84.6%
+     - runs/top_clock_6.rst and runs/release_1_1.rst, 131.82 mW (160.77), idle 5.5%, line rate 84.6%
    * - R11-5
      - Both levels signed off with ``--record``, then one release build from a clean checkout.
-     - recorded runs pass, release build not run
-     - runs/tile_clock_3.rst and runs/top_clock_6.rst
+     - met, except our targets check on the tile's utilization (signoff/pending)
+     - runs/release_1_1.rst, commit 87cde13, SIGNOFF PASS at both levels with the release bars, read-back 20 of 20
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

@@ -9,9 +9,9 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-Every figure below is of release 1.0, the 80-row tile and the top built on it, which both
-sign off (runs/release_1_0.rst, built from commit 41397a7). The limits
-that are still open are listed at the end.
+Every figure below is of release 1.1, the tile with its scripted clock tree and the top built
+on it, which both sign off (runs/release_1_1.rst, built from commit 87cde13). The limits that
+are still open are listed at the end.
 
 Outline
 -------
@@ -38,7 +38,7 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-routed top in runs/top_route_10.rst. The west and east pins are spread evenly over their span,
+final top of release 1.1, which keeps release 1.0's pin placement. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
@@ -136,8 +136,8 @@ add, the budget is split between them as follows.
 =========== ========= ====================================== =========================
 level       share     feed                                   result
 =========== ========= ====================================== =========================
-tile        1.0%      its M6 supply pins                     0.27% on VDD, 0.25% on VSS
-top         2.0%      the bump points on M9                  1.32% on VDD, 1.39% on VSS
+tile        1.0%      its M6 supply pins                     0.38% on VDD, 0.28% on VSS
+top         2.0%      the bump points on M9                  1.07% on VDD, 1.36% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -148,22 +148,33 @@ Power
 -----
 
 The power figures come from bench runs on the final netlists with their parasitics, at the
-typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_0.rst).
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_1.rst).
 Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
 valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 
 =========================== ========= ============ ============ ========== ==========
 part                        idle mW   line rate mW full load mW idle/full  line/full
 =========================== ========= ============ ============ ========== ==========
-tile, mean of eight         1.073     15.939       18.648       5.8%       85.5%
-top's own logic             2.224     10.189       11.595       19.2%      87.9%
+tile, mean of eight         0.676     12.761       15.124       4.5%       84.4%
+top's own logic             1.907     9.493        10.841       17.6%      87.6%
 SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
-standard cells, block       10.796    137.686      160.765      6.7%       85.6%
-whole block                 18.796    145.686      168.765      11.1%      86.3%
+standard cells, block       7.301     111.567      131.817      5.5%       84.6%
+whole block                 15.301    119.567      139.817      10.9%      85.5%
 =========================== ========= ============ ============ ========== ==========
 
 The specification bounds the standard cells' idle power at 15% of full load and line rate at
 90%, and both hold. Of the block's 26,450 flops, 94.9% sit behind clock gates.
+
+The clock network, taken as the power report's clock group takes it (the tree's buffers,
+inverters and clock gates with the nets they drive), is the following part of those figures.
+
+=========================== ========= ============ ============ ========== ========== ==========
+clock network               idle mW   line rate mW full load mW idle share line share full share
+=========================== ========= ============ ============ ========== ========== ==========
+tile, mean of eight         0.425     2.295        2.566        62.9%      18.0%      17.0%
+top's own logic             0.994     2.338        2.607        52.1%      24.6%      24.0%
+standard cells, block       4.451     20.755       23.194       61.0%      18.6%      17.6%
+=========================== ========= ============ ============ ========== ========== ==========
 
 Clocks
 ------
@@ -186,7 +197,7 @@ sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`
 ``cfg_clk_out`` stays low.
 
 The clock is taken as driven by an x8 buffer of the module's clock distribution
-(``BUFx8_ASAP7_75t_L``). The top's registers are some 700 ps behind the ``clk`` pin at SS. The
+(``BUFx8_ASAP7_75t_L``). The top's registers are some 535 ps behind the ``clk`` pin at SS. The
 port budgets count from the mean clock arrival at the registers that the ports feed or are fed
 by, and the Liberty views, written with the tree in place, carry that latency in their arcs.
 Timing uses 30 ps setup and 10 ps hold uncertainty and 5% derate on cells and nets, with 10% on
@@ -318,13 +329,13 @@ Known limits
 * Timing on the tile views reads setup into the tiles kinder than flat timing, since the
   views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
   passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 40 ps allowance for it, and
-  flat timing meets with +8.2 ps at SS (runs/own_checks_8.rst).
+  flat timing meets with +14.9 ps at SS (runs/release_1_1.rst).
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.
-* Two mutants survive that no port shows, one in the tile (the ``!reset`` term of
-  ``hidden_valid_copy``) and one at the top (``output_valid`` of tile 6 stuck at 1, masked by the
-  AND of all eight tiles). The model's tile departs from the specification in three cases that
+* At the release bars three mutants survive that no port of the block shows, two in the tile
+  (the ``!reset`` term of ``operand_token``, which the tile's own bench catches) and one at the
+  top (``output_valid`` of tile 6 stuck at 1, masked by the AND of all eight tiles). The model's tile departs from the specification in three cases that
   the top never produces (runs/verification.rst).
 * ``fakeram_256x64`` is an abstract, typical-only model. Its timing at SS and FF is the typical
   figure with twice the derate, and its power is taken as 4 mW, so every SRAM figure here is an

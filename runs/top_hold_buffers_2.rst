@@ -1,0 +1,123 @@
+Hold buffers at the top of release 1.1, and the attempts at 3,200
+================================================================
+
+Release 1.1's top holds 3,219 hold buffers against the target of 3,200 (runs/release_1_1.rst).
+This record gives the count by class at each stage and the attempts made beyond the tree
+stage's aims of runs/top_clock_5.rst, which the release carries. Every count is of cells named
+``hold`` in a stage's database, by ``scripts/hold_buffers.tcl``, since the repair's log
+understates them (runs/top_hold_buffers_1.rst). The trials below started from the release's
+own placement, built on the release's tile, on eight threads. None of their changes is in the
+repository.
+
+Where the release's buffers come from
+-------------------------------------
+
+The tree stage makes 2,451 and the repairs at global route the other 768. The ECO stages add
+none under that name.
+
+================================ ============== ============== ============================
+class                            tree stage     final          cause
+================================ ============== ============== ============================
+port to u_ingress                1,415          1,729          sample inputs' 0 ps minimum
+u_axil to SRAM                   365            400            SRAM hold of 50 ps
+tile to u_feedback               228            319            views' early derate
+u_feedback to u_feedback         84             211            scan links, 206 on SI
+port to u_axil                   177            191            AXI4-Lite inputs' minimum
+u_axil to u_axil                 75             167            scan links, 94 on SI
+all                              2,451          3,219
+================================ ============== ============== ============================
+
+The sample inputs carry more than half. Their minimum input delay is 0 ps at the registers'
+mean clock arrival, and the capture registers sit up to about 44 ps behind that mean at SS, with the
+5% derate on the whole depth of the tree and 10 ps of uncertainty on top. The flow adds 20 ps
+of margin to them (``flow/lualaba_nne/margins.tcl``), because sign-off read their hold up to
+11 ps short in shift on release 1.0, and sign-off now reads their worst hold at 19.8 ps in
+shift at FF (runs/top_clock_6.rst).
+
+The attempts
+------------
+
+===== ==================================================== ============ ===========================================
+trial change                                               tree stage   route stage
+===== ==================================================== ============ ===========================================
+A     the tree stage's aims (runs/top_clock_5.rst), the    2,451        3,219, routed and signed off
+      release
+B     HB delay cells for hold repair, SRAM buffer under    819 cells    failed: overflow after the repair
+      its pin (runs/top_clock_6.rst)                                    (GRT-0116), DRT-0206 at a delay cell
+C     SRAM buffer under its pin, early derate 0.90 and     2,215        hold repair 40 minutes, then overflow
+      30 ps setup allowance into the tiles                              after it (GRT-0116)
+D     early derate 0.90 and 30 ps setup allowance only     2,357        3,448 after global route
+E     SRAM buffer placed above the macro by its pin        2,308        stopped after 10 minutes in the hold
+                                                                        repair, still in the router
+F     sample inputs' flow margin 12 ps in place of 20      2,309        hold repair in the router's overflow
+                                                                        loop, as C and E
+===== ==================================================== ============ ===========================================
+
+Trials C and E bring the SRAMs' clock pins within 8 to 10 and 21 ps of their aim, against 41 and 55
+ps in the release, and cut the tree stage's ``u_axil`` to SRAM class from 365 to 226. The
+allowances of runs/view_gap_2.rst cut tile to ``u_feedback`` from 228 to 134 at the tree stage
+in C and D. Trial C's hold repair at global route then added about 830 cells (the database
+went from 10,736 to 11,567 cells across it), for about 3,050 in all, but the incremental global
+route that follows the repair ended with overflow, although the full global route of the same
+database had none::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: route.tcl, 33 GRT-0116
+
+Trial F takes the sample inputs' margin to the 11 ps that sign-off read short, and cut the
+tree stage's count by 142, all of it in the sample class. Its route stage stalled in the same
+way as C's, as the next section shows.
+
+Trial D routed, but its repairs at global route added 1,091 cells against the release's 768,
+so it ended with more buffers than the release, not fewer.
+
+================================ ========= ========= =========
+class, after global route        A         D         D - A
+================================ ========= ========= =========
+port to u_ingress                1,729     1,929     +200
+u_axil to SRAM                   400       421       +21
+tile to u_feedback               319       257       -62
+u_feedback to u_feedback         211       210       -1
+all                              3,219     3,448     +229
+================================ ========= ========= =========
+
+The sample class grew by 200 in D with no change to its own constraint, so the route stage's
+repair of that class varies by some 10% between builds whose placements differ only slightly.
+That spread is larger than the 19 buffers by which the release misses the target.
+
+Why the route stage stalls
+--------------------------
+
+Trials C, E and F spent their route stage's hold repair in the global router. We sampled the
+stack of the running repair in each, and every sample had the same frames, the router's maze
+loop for overflow called once for each inserted buffer::
+
+    grt::FastRouteCore::getOverflow2Dmaze
+    grt::FastRouteCore::run
+    grt::GlobalRouter::findRouting
+    grt::GlobalRouter::updateDirtyRoutes
+    est::EstimateParasitics::updateParasitics
+    rsz::RepairHold::makeHoldDelay
+
+With global-route parasitics, each buffer's nets are routed again at once. Once one edge of
+the incremental route overflows, every later update runs the overflow loop, and the repair
+slows from minutes to most of an hour. In the release and in D the incremental route kept no
+overflow, and the repair ran in a few minutes. We did not find the edge that overflows, since
+the router writes its congestion report only when it ends.
+
+What is left
+------------
+
+The best routed figure stays the release's 3,219, which signoff/pending lists. What limits it
+is the sample class, whose count the route stage's repair sets to within about 200 buffers
+from build to build, and a repair at global route that stalls on overflow when the tree stage
+leaves it a different set of endpoints. A fix would take the repair at global route off the
+router's incremental overflow loop, or give the sample registers' area more room, and both are
+flow changes that would need a new release build.
+
+What was not checked
+--------------------
+
+No trial was signed off. Trial D was taken to its final database only to count its buffers.
+The trials' branches and builds are not kept, and no layout picture or congestion map was
+taken of them.
