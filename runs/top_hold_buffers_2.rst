@@ -46,7 +46,8 @@ B     HB delay cells for hold repair, SRAM buffer under    819 cells    failed: 
       its pin (runs/top_clock_6.rst)                                    (GRT-0116), DRT-0206 at a delay cell
 C     SRAM buffer under its pin, early derate 0.90 and     2,215        hold repair 40 minutes, then overflow
       30 ps setup allowance into the tiles                              after it (GRT-0116)
-D     early derate 0.90 and 30 ps setup allowance only     2,357        3,448 after global route
+D     early derate 0.90 and 30 ps setup allowance only     2,357        3,448 after global route and in the
+                                                                        final database
 E     SRAM buffer placed above the macro by its pin        2,308        stopped after 10 minutes in the hold
                                                                         repair, still in the router
 F     sample inputs' flow margin 12 ps in place of 20      2,309        hold repair in the router's overflow
@@ -69,7 +70,8 @@ tree stage's count by 142, all of it in the sample class. Its route stage stalle
 way as C's, as the next section shows.
 
 Trial D routed, but its repairs at global route added 1,091 cells against the release's 768,
-so it ended with more buffers than the release, not fewer.
+so it ended with more buffers than the release, not fewer. Its ECO stages added none, and its
+final database holds 12,002 cells against 11,754.
 
 ================================ ========= ========= =========
 class, after global route        A         D         D - A
