@@ -50,8 +50,8 @@ D     early derate 0.90 and 30 ps setup allowance only     2,357        3,448 af
                                                                         final database
 E     SRAM buffer placed above the macro by its pin        2,308        stopped after 10 minutes in the hold
                                                                         repair, still in the router
-F     sample inputs' flow margin 12 ps in place of 20      2,309        hold repair in the router's overflow
-                                                                        loop, as C and E
+F     sample inputs' flow margin 12 ps in place of 20      2,309        hold repair of about an hour, then
+                                                                        DRT-0206 in detailed routing
 ===== ==================================================== ============ ===========================================
 
 Trials C and E bring the SRAMs' clock pins within 8 to 10 and 21 ps of their aim, against 41 and 55
@@ -66,8 +66,18 @@ database had none::
     Error: route.tcl, 33 GRT-0116
 
 Trial F takes the sample inputs' margin to the 11 ps that sign-off read short, and cut the
-tree stage's count by 142, all of it in the sample class. Its route stage stalled in the same
-way as C's, as the next section shows.
+tree stage's count by 142, all of it in the sample class. Its hold repair at global route
+stalled in the same way as C's, for about an hour, and left 12,036 cells with setup at
+-31.8 ps (the release's route stage left -18.4 ps). Its incremental global route ended without
+overflow, but detailed routing stopped in its first pass on four nets whose guides miss a pin,
+one of them at the output of a hold buffer near the west edge, among the sample inputs' chains::
+
+    Error: net9129 1 pin not visited #guides = 11
+    Error: net12157 1 pin not visited #guides = 11
+    INSTTERM: (INST/CELL/TERM/NET) hold12159 BUFx2_ASAP7_75t_R Y net12157
+    [ERROR DRT-0206] checkConnectivity error.
+
+This is the error that ended trial B.
 
 Trial D routed, but its repairs at global route added 1,091 cells against the release's 768,
 so it ended with more buffers than the release, not fewer. Its ECO stages added none, and its
@@ -104,8 +114,20 @@ loop for overflow called once for each inserted buffer::
 With global-route parasitics, each buffer's nets are routed again at once. Once one edge of
 the incremental route overflows, every later update runs the overflow loop, and the repair
 slows from minutes to most of an hour. In the release and in D the incremental route kept no
-overflow, and the repair ran in a few minutes. We did not find the edge that overflows, since
-the router writes its congestion report only when it ends.
+overflow, and the repair ran in a few minutes.
+
+To see where the overflow lies we ran trial C's route stage again from its tree-stage
+database, with ``-allow_congestion`` on the incremental route's end and the database saved
+there. The hold repair took 36 minutes again, and the incremental route ended with the same
+congestion (GRT-0115, the warning that ``-allow_congestion`` makes of GRT-0116), but the router
+wrote no congestion report and left no markers in the database. A full global route of that
+saved database, with the flow's layer adjustment, then ran in 13 seconds with no overflow on
+any layer::
+
+    Total          5465017        412361            7.55%             0 /  0 /  0
+
+So the overflow belongs to the incremental router, which repairs only the nets that changed
+and cannot undo it, and not to the placement that the repair leaves.
 
 What is left
 ------------
@@ -113,9 +135,12 @@ What is left
 The best routed figure stays the release's 3,219, which signoff/pending lists. What limits it
 is the sample class, whose count the route stage's repair sets to within about 200 buffers
 from build to build, and a repair at global route that stalls on overflow when the tree stage
-leaves it a different set of endpoints. A fix would take the repair at global route off the
-router's incremental overflow loop, or give the sample registers' area more room, and both are
-flow changes that would need a new release build.
+leaves it a different set of endpoints. Both ways in which the trials failed after that repair,
+overflow (B and C) and guides that miss a pin (B and F), come from the incremental route. The
+full route's clean result points at the fix: route the whole design again after each repair at
+global route in place of ending the incremental route, and keep the incremental updates inside
+the repair from running the overflow loop for long. Both are flow changes that need a new
+release build.
 
 What was not checked
 --------------------
