@@ -19,7 +19,8 @@ shift through all 18 chains and the three power figures pass on the same databas
 hand-off read-back passes on all 20 views. Our targets check fails on one item, the tile's
 routed utilization of 55.9% against our band of 57% to 58%, which signoff/pending lists. The
 table under Targets and results is of that build. Later commits change only records,
-documents, the pending list and the power script's object folder.
+documents, the pending list and how the power and scan-shift scripts clear their object
+folders.
 
 Release 1.1 gives the tile a clock tree drawn by script above its clock gates (see the clock
 distribution section of doc/plan.rst), which the top then follows. Against release 1.0 the
