@@ -52,6 +52,8 @@ E     SRAM buffer placed above the macro by its pin        2,308        stopped 
                                                                         repair, still in the router
 F     sample inputs' flow margin 12 ps in place of 20      2,309        hold repair of about an hour, then
                                                                         DRT-0206 in detailed routing
+G     C, with a full global route after each repair at     2,215        3,526, routed with 0 violations
+      global route (see below)
 ===== ==================================================== ============ ===========================================
 
 Trials C and E bring the SRAMs' clock pins within 8 to 10 and 21 ps of their aim, against 41 and 55
@@ -141,6 +143,31 @@ full route's clean result points at the fix: route the whole design again after 
 global route in place of ending the incremental route, and keep the incremental updates inside
 the repair from running the overflow loop for long. Both are flow changes that need a new
 release build.
+
+We tried that fix as trial G, on trial C's tree-stage database: at most 10 extra iterations of
+the global router in place of 50, and a full global route after each repair in place of the
+incremental one's end. The hold repair then ran in about 8 minutes, the full routes after the
+repairs had no overflow, and detailed routing ended with 0 violations. But the repairs left
+12,100 cells and 3,526 hold buffers, with setup at -56.9 ps after global route, since the
+sample class took 2,017 buffers.
+
+================================ ========= ========= =========
+class, after detailed routing    A         G         G - A
+================================ ========= ========= =========
+port to u_ingress                1,729     2,017     +288
+u_axil to SRAM                   400       295       -105
+tile to u_feedback               319       285       -34
+u_feedback to u_feedback         211       219       +8
+u_ingress to tile                9         92        +83
+all                              3,219     3,526     +307
+================================ ========= ========= =========
+
+So the route stage fixes what the SRAM's clock pin and the allowances save at the tree stage,
+and the sample class then takes more than they save. At global route the sample class gains
+314 buffers in A, 514 in D and 602 in G on the same 1,415 from the tree stage. Its paths get
+the flow's 20 ps margin and the route stage's hold margin of 15 ps, which was set for six scan
+links, against 10 ps at the tree stage, and sign-off reads them with 19.8 ps to spare. That
+margin on the sample class, rather than the clock, is what the next attempt should size.
 
 What was not checked
 --------------------
