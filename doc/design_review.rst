@@ -188,7 +188,7 @@ Each of its items has a row here with the run that covers it.
      - runs/top_clock_6.rst, mean 535.5 ps (728), runs/view_gap_2.rst, and runs/top_hold_buffers_2.rst, where the measured allowances gave 3,448 hold buffers after global route (3,219)
    * - R11-3
      - The top's hold buffers at most 3,200 in the final database, by class.
-     - missed by 19, listed in signoff/pending after three further trials
+     - missed by 19, listed in signoff/pending after eight further trials
      - runs/top_clock_6.rst and runs/release_1_1.rst, 3,219 (4,774), and runs/top_hold_buffers_2.rst
    * - R11-4
      - Standard-cell power at full load below release 1.0's 160.77 mW, with idle and line rate within 15% and 90% of it.

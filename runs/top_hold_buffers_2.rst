@@ -54,6 +54,9 @@ F     sample inputs' flow margin 12 ps in place of 20      2,309        hold rep
                                                                         DRT-0206 in detailed routing
 G     C, with a full global route after each repair at     2,215        3,526, routed with 0 violations
       global route (see below)
+H     G, with the sample inputs' margin at 12 ps           2,073        DRT-0206 in detailed routing, 24 nets
+I     A, with G's full global route and the sample         2,309        DRT-0206 in detailed routing, 4 nets
+      inputs' margin at 12 ps
 ===== ==================================================== ============ ===========================================
 
 Trials C and E bring the SRAMs' clock pins within 8 to 10 and 21 ps of their aim, against 41 and 55
@@ -169,9 +172,18 @@ the flow's 20 ps margin and the route stage's hold margin of 15 ps, which was se
 links, against 10 ps at the tree stage, and sign-off reads them with 19.8 ps to spare. That
 margin on the sample class, rather than the clock, is what the next attempt should size.
 
+Trials H and I took the sample inputs' margin to 12 ps on top of G's routing, H with C's
+changes and I with the release's clock. H's tree stage made 2,073 hold buffers, the fewest of
+any trial. Both then stopped in the first pass of detailed routing on nets whose guides miss a
+pin, as F did, H on 24 nets and I on 4. Three of I's four nets (``net9129``, ``net7679`` and
+``net10492``) are among F's, and F and I share their tree-stage database, so the cause sits in
+the placement that the tree stage leaves with that margin, near x = 10 um and y = 60 to 76 um
+by the west edge, and not in the incremental route. We did not find what blocks those pins.
+
 What was not checked
 --------------------
 
-No trial was signed off. Trial D was taken to its final database only to count its buffers.
+No trial was signed off. Trial D was taken to its final database only to count its buffers,
+and G to its routed database.
 The trials' branches and builds are not kept, and no layout picture or congestion map was
 taken of them.

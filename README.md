@@ -42,8 +42,10 @@ Open:
 * The tile's routed utilization is 55.9%, below our band of 57% to 58%, since the tree took
   some 900 cells out of an outline that this release keeps. It is listed in signoff/pending,
   and `make targets` fails on it.
-* The top's hold buffers number 3,219 against the target of 3,200. Three attempts beyond the
-  release's own tree aims missed it, and signoff/pending lists it with what limits it
+* The top's hold buffers number 3,219 against the target of 3,200. Eight trials beyond the
+  release's own tree aims missed it or did not reach a routed database, and signoff/pending
+  lists it with what limits it. The sample inputs' class, 1,729 of the buffers, varies by some
+  300 between builds at the route stage's repair, and its margins are the next thing to size
   (runs/top_hold_buffers_2.rst).
 * The top's port skew passes with 0.95 ps to spare, since the sample registers sit ahead of
   the mean.
