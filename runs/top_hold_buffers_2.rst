@@ -132,27 +132,19 @@ any layer::
     Total          5465017        412361            7.55%             0 /  0 /  0
 
 So the overflow belongs to the incremental router, which repairs only the nets that changed
-and cannot undo it, and not to the placement that the repair leaves.
+and cannot undo it, and not to the placement that the repair leaves. That suggests routing the
+whole design again after each repair at global route, and keeping the incremental updates
+inside the repair from running the overflow loop for long.
 
-What is left
-------------
+A full global route after the repairs
+-------------------------------------
 
-The best routed figure stays the release's 3,219, which signoff/pending lists. What limits it
-is the sample class, whose count the route stage's repair sets to within about 200 buffers
-from build to build, and a repair at global route that stalls on overflow when the tree stage
-leaves it a different set of endpoints. Both ways in which the trials failed after that repair,
-overflow (B and C) and guides that miss a pin (B and F), come from the incremental route. The
-full route's clean result points at the fix: route the whole design again after each repair at
-global route in place of ending the incremental route, and keep the incremental updates inside
-the repair from running the overflow loop for long. Both are flow changes that need a new
-release build.
-
-We tried that fix as trial G, on trial C's tree-stage database: at most 10 extra iterations of
-the global router in place of 50, and a full global route after each repair in place of the
-incremental one's end. The hold repair then ran in about 8 minutes, the full routes after the
-repairs had no overflow, and detailed routing ended with 0 violations. But the repairs left
-12,100 cells and 3,526 hold buffers, with setup at -56.9 ps after global route, since the
-sample class took 2,017 buffers.
+We tried both as trial G, on trial C's tree-stage database: at most 10 extra iterations of the
+global router in place of 50, and a full global route after each repair at global route in
+place of the incremental route's end. The hold repair then ran in about 8 minutes, the full
+routes after the repairs had no overflow, and detailed routing ended with 0 violations. But the
+repairs left 12,100 cells and 3,526 hold buffers, with setup at -56.9 ps after global route,
+since the sample class took 2,017 buffers.
 
 ================================ ========= ========= =========
 class, after detailed routing    A         G         G - A
@@ -165,25 +157,36 @@ u_ingress to tile                9         92        +83
 all                              3,219     3,526     +307
 ================================ ========= ========= =========
 
-So the route stage fixes what the SRAM's clock pin and the allowances save at the tree stage,
-and the sample class then takes more than they save. At global route the sample class gains
+So the route stage gives back what the SRAM's clock pin and the allowances save at the tree
+stage, and the sample class takes more than they save. At global route the sample class gains
 314 buffers in A, 514 in D and 602 in G on the same 1,415 from the tree stage. Its paths get
 the flow's 20 ps margin and the route stage's hold margin of 15 ps, which was set for six scan
-links, against 10 ps at the tree stage, and sign-off reads them with 19.8 ps to spare. That
-margin on the sample class, rather than the clock, is what the next attempt should size.
+links, against 10 ps at the tree stage, and sign-off reads them with 19.8 ps to spare.
 
 Trials H and I took the sample inputs' margin to 12 ps on top of G's routing, H with C's
 changes and I with the release's clock. H's tree stage made 2,073 hold buffers, the fewest of
 any trial. Both then stopped in the first pass of detailed routing on nets whose guides miss a
 pin, as F did, H on 24 nets and I on 4. Three of I's four nets (``net9129``, ``net7679`` and
-``net10492``) are among F's, and F and I share their tree-stage database, so the cause sits in
-the placement that the tree stage leaves with that margin, near x = 10 um and y = 60 to 76 um
-by the west edge, and not in the incremental route. We did not find what blocks those pins.
+``net10492``) are among F's, and F and I share their tree-stage database, so that failure sits
+in the placement that the tree stage leaves with the smaller margin, near x = 10 um and y = 60
+to 76 um by the west edge, and not in the incremental route. We did not find what blocks those
+pins.
+
+What is left
+------------
+
+The best routed figure stays the release's 3,219, which signoff/pending lists. What limits it
+is the sample class. The route stage's repair sets its count to within some 300 buffers from
+build to build, which is far more than the 19 by which the release misses, and every change
+that cut the tree stage's count either gave it back at the route stage or left a placement
+that detailed routing could not finish. The next attempt needs three things together: a full
+global route after the route stage's repairs, as in G, a hold margin at that stage for the
+scan links alone in place of 15 ps on every endpoint, and the cause of the pins that the router
+cannot reach by the west edge.
 
 What was not checked
 --------------------
 
 No trial was signed off. Trial D was taken to its final database only to count its buffers,
-and G to its routed database.
-The trials' branches and builds are not kept, and no layout picture or congestion map was
-taken of them.
+and G to its routed database. The trials' changes are not in the repository, and no layout
+picture or congestion map was taken of them.
