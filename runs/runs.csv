@@ -34,3 +34,10 @@ top_clock_6,lualaba_nne,final,0.017,0.000,0.007,0,0,1545.4,11763,8b7f897
 view_gap_2,lualaba_nne,final,,,,,,,,8b7f897
 release_1_1,nne_tile,final,0.015,0.000,0.004,0,0,4540.9,30776,87cde13
 release_1_1,lualaba_nne,final,0.017,0.000,0.007,0,0,1545.4,11754,87cde13
+top_hold_buffers_2_c,lualaba_nne,global_route,-0.078,-2.801,,,,,11567,87cde13
+top_hold_buffers_2_d,lualaba_nne,final,0.029,0.000,,0,0,1566.1,12002,87cde13
+top_hold_buffers_2_e,lualaba_nne,global_route,-0.118,-6.797,,,,,,87cde13
+top_hold_buffers_2_f,lualaba_nne,detailed_route,-0.032,-0.132,,0,,,12036,87cde13
+top_hold_buffers_2_g,lualaba_nne,route,-0.057,-1.437,,0,0,,12100,87cde13
+top_hold_buffers_2_h,lualaba_nne,detailed_route,-0.042,-0.149,,0,,,12026,87cde13
+top_hold_buffers_2_i,lualaba_nne,detailed_route,-0.084,-0.545,,0,,,12298,87cde13
