@@ -75,7 +75,7 @@ tree stage's count by 142, all of it in the sample class. Its hold repair at glo
 stalled in the same way as C's, for about an hour, and left 12,036 cells with setup at
 -31.8 ps (the release's route stage left -18.4 ps). Its incremental global route ended without
 overflow, but detailed routing stopped in its first pass on four nets whose guides miss a pin,
-one of them at the output of a hold buffer near the west edge, among the sample inputs' chains::
+one of them at the output of a hold buffer that the repair at global route added::
 
     Error: net9129 1 pin not visited #guides = 11
     Error: net12157 1 pin not visited #guides = 11
@@ -168,9 +168,11 @@ changes and I with the release's clock. H's tree stage made 2,073 hold buffers, 
 any trial. Both then stopped in the first pass of detailed routing on nets whose guides miss a
 pin, as F did, H on 24 nets and I on 4. Three of I's four nets (``net9129``, ``net7679`` and
 ``net10492``) are among F's, and F and I share their tree-stage database, so that failure sits
-in the placement that the tree stage leaves with the smaller margin, near x = 10 um and y = 60
-to 76 um by the west edge, and not in the incremental route. We did not find what blocks those
-pins.
+in the placement that the tree stage leaves with the smaller margin, and not in the incremental
+route. In that database ``net7679`` is driven by a buffer at (9.99, 59.94) um, in the channel
+between the west edge and tile 0, and ``net9129`` and ``net10492`` join hold buffers at
+(105.4 to 107.6, 44.6 to 47.3) um, in the gap between the north-west corner of ``u_sram_0``'s
+halo and tile 1. We did not find what blocks those pins.
 
 What is left
 ------------
@@ -182,7 +184,7 @@ that cut the tree stage's count either gave it back at the route stage or left a
 that detailed routing could not finish. The next attempt needs three things together: a full
 global route after the route stage's repairs, as in G, a hold margin at that stage for the
 scan links alone in place of 15 ps on every endpoint, and the cause of the pins that the router
-cannot reach by the west edge.
+cannot reach in the channels by the west edge and beside the SRAM.
 
 What was not checked
 --------------------
