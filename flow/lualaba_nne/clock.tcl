@@ -593,7 +593,12 @@ source flow/lualaba_nne/margins.tcl
 repair_timing -setup -repair_tns 100 -setup_margin 10
 # About 4,000 hold buffers go in here. The repair's own count, which -max_buffer_percent
 # reads, restarts from zero at every rolled-back buffer, so its log reports fewer.
+# The kit's HB delay cells, which the platform bars with the other fractional drives, are freed
+# for hold repair alone. Each HB4xp67 does the work of about three BUFx2 here.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,17 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The tiles' views carry none of the 5% derates inside the tile, since write_timing_model
-# ignores them. Flat timing read hold up to 55 ps worse than the views out of the tiles and
-# 46 ps worse into them at SS, and 27 and 26 ps at FF. Both margins scale with the corner.
-set_timing_derate -early 0.85 -cell_delay [get_lib_cells */nne_tile]
+# ignores them. Flat timing read hold up to 56 ps worse than the views out of the tiles and
+# 34 ps worse into them at SS, and 31 and 19 ps at FF. Both margins scale with the corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */nne_tile]
 set_timing_derate -early 1.20 -cell_check [get_lib_cells */nne_tile]
 
-# The tiles' setup checks carry none of the tile's 5% derates either, about 33 ps on the
-# window inputs at SS. A clock pin's uncertainty replaces the clock's 30 ps, so 70 leaves an
-# allowance of 40 ps on paths into the tiles.
+# The tiles' setup checks carry none of the tile's 5% derates either, up to 29 ps on paths
+# into the tiles at SS. A clock pin's uncertainty replaces the clock's 30 ps, so 60 leaves an
+# allowance of 30 ps on paths into the tiles.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "nne_tile"} continue
-  set_clock_uncertainty -setup 70 [get_pins [$inst getName]/clk]
+  set_clock_uncertainty -setup 60 [get_pins [$inst getName]/clk]
 }
 
 # The flow times the scan inputs from func's mean arrival and shift from its own, where

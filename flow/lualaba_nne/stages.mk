@@ -14,8 +14,9 @@ eco_swap: $(BUILD)/5_eco_swap.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(eval $(call stage,route,$(BUILD)/4_cts.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/route.tcl flow/lualaba_nne/margins.tcl,\
-  $(BUILD)/5_route.odb,$(OPENROAD) flow/lualaba_nne/route.tcl))
+# Global route and its repairs, then the detailed route in a session of its own
+$(eval $(call stage,route,$(BUILD)/4_cts.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/global_route.tcl flow/lualaba_nne/route.tcl flow/lualaba_nne/margins.tcl,\
+  $(BUILD)/5_route.odb,{ $(OPENROAD) flow/lualaba_nne/global_route.tcl && $(OPENROAD) flow/lualaba_nne/route.tcl; }))
 
 $(eval $(call stage,eco,$(BUILD)/5_route.odb $(SESSION) $(SDC_FILES) flow/lualaba_nne/extract.tcl flow/lualaba_nne/eco.tcl flow/lualaba_nne/margins.tcl flow/common/threshold_swap.tcl flow/common/apply_swaps.tcl,\
   $(BUILD)/5_eco.odb,{ ECO_CHECK=setup $(OPENROAD) flow/lualaba_nne/eco.tcl && $(OPENROAD) flow/common/apply_swaps.tcl && ECO_CHECK=hold $(OPENROAD) flow/lualaba_nne/eco.tcl && $(OPENROAD) flow/common/apply_swaps.tcl; }))
