@@ -83,8 +83,8 @@ runs/.
    * - CL-4
      - The tile views carry none of the tile's derates, so flat timing read hold up to 55 ps worse than the views at SS and 27 ps at FF, and missed by 8.1 ps.
      - serious
-     - The top's flow repairs hold with an early derate of 0.85 on the views' delays and 1.20 on their checks, which covers the measured gap at both corners.
-     - runs/own_checks_6.rst
+     - The top's flow repairs hold with an early derate on the views' delays and 1.20 on their checks, which cover the measured gap at both corners. The derate was 0.85 until release 1.1 took it to 0.90, the largest gap measured on release 1.1's tile.
+     - runs/own_checks_6.rst and runs/view_gap_2.rst
    * - CL-5
      - Flat timing left port paths unjudged, and counted its port budgets from a mean that took in the tiles' registers, where the enable of ``g_current[5]``'s clock gate read -18.9 ps.
      - moderate
@@ -98,7 +98,7 @@ runs/.
    * - CL-7
      - The tile views' setup and hold checks are single figures, taken at the edge of an x4 driver, and a 142 ps edge at a tile pin cost 70 ps of setup inside the tile that the top could not see.
      - serious
-     - Every tile input carries a 60 ps limit in the views, which the top's repairs and sign-off meet, and the top's repairs take a setup allowance of 40 ps into the tiles for the derates the views leave out.
+     - Every tile input carries a 60 ps limit in the views, which the top's repairs and sign-off meet, and the top's repairs take a setup allowance into the tiles for the derates the views leave out, 40 ps until release 1.1 and 30 ps since, against a measured gap of 29.3 ps.
      - runs/top_route_8.rst and runs/own_checks_7.rst
    * - CL-8
      - The flow read the SDC before any parasitics, so each port budget counted from a register picked on wireless timing, 51 ps from the mean that sign-off counts from.
@@ -145,6 +145,11 @@ runs/.
      - serious
      - The ECO route runs a second pass on its own routed result when a port register lies more than 45 ps from the mean or a clk hold endpoint misses.
      - runs/top_clock_6.rst, port skew 49.0 ps at SS and hold +6.6 ps at FF
+   * - CL-17
+     - The top's detailed route ran in the session that had computed pin access before the repairs at global route, and went to the access points of cells' first sites after the repairs' legalization had moved them. Detailed routing then stopped on pins it never reached (DRT-0206), on 24 nets in one trial.
+     - serious
+     - The detailed route runs in a session of its own, with pin access computed afresh and a full global route ahead of it. The same database that had failed passed the router's first iteration that way.
+     - runs/top_hold_buffers_3.rst, routed with 0 markers
 
    * - CK-1
      - The x4 buffer that stands in for the root gate on the ungated branch was taken at 18 to 25 ps against the gate's 50 ps, and an x4 cluster buffer on eight ungated registers at 47 to 105 ps ahead of a gated tap, outside the plan's window and the port-register limit.
@@ -184,12 +189,12 @@ Each of its items has a row here with the run that covers it.
      - runs/tile_clock_3.rst, registers at 265 to 313 ps, skew 48.1 ps (60.5), no delay buffer
    * - R11-2
      - The top's registers' mean at most 600 ps at SS, the trunk to the tile pins derived, and the view allowances sized to the measured gap.
-     - mean and trunk met, allowances measured, tried and not changed
-     - runs/top_clock_6.rst, mean 535.5 ps (728), runs/view_gap_2.rst, and runs/top_hold_buffers_2.rst, where the measured allowances gave 3,448 hold buffers after global route (3,219)
+     - met
+     - runs/top_clock_6.rst, mean 535.5 ps (728), runs/view_gap_2.rst for the gap, and runs/top_hold_buffers_3.rst, where the top is built with 0.90, 1.20 and 30 ps and flat timing passes
    * - R11-3
      - The top's hold buffers at most 3,200 in the final database, by class.
-     - missed by 19, listed in signoff/pending after eight further trials
-     - runs/top_clock_6.rst and runs/release_1_1.rst, 3,219 (4,774), and runs/top_hold_buffers_2.rst
+     - met
+     - runs/top_hold_buffers_3.rst, 1,314 (4,774), with HB delay cells for hold repair, and runs/top_hold_buffers_2.rst for the trials before
    * - R11-4
      - Standard-cell power at full load below release 1.0's 160.77 mW, with idle and line rate within 15% and 90% of it.
      - met

@@ -319,9 +319,10 @@ The Liberty views are timing models of the routed blocks. Their setup and hold c
 single figures, taken at the edge of the SDC's x4 driving cell, so every input, the clock
 included, carries a ``max_transition`` of 60 ps, and an edge within it keeps the checks close
 to what the block's own timing sees. The views carry none of the tile's 5% derates, because
-``write_timing_model`` ignores them. The top's repairs allow for that with derates of 0.85 on
-the views' delays and 1.20 on their hold checks, and a setup allowance of 40 ps on paths into
-the tiles.
+``write_timing_model`` ignores them. The top's repairs allow for that with an early derate of
+0.90 on the views' delays and 1.20 on their hold checks, and a setup allowance of 30 ps on
+paths into the tiles, each sized to the largest gap that we measured between the views and
+flat timing (runs/view_gap_2.rst).
 
 Known limits
 ------------

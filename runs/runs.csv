@@ -41,3 +41,5 @@ top_hold_buffers_2_f,lualaba_nne,detailed_route,-0.032,-0.132,,0,,,12036,87cde13
 top_hold_buffers_2_g,lualaba_nne,route,-0.057,-1.437,,0,0,,12100,87cde13
 top_hold_buffers_2_h,lualaba_nne,detailed_route,-0.042,-0.149,,0,,,12026,87cde13
 top_hold_buffers_2_i,lualaba_nne,detailed_route,-0.084,-0.545,,0,,,12298,87cde13
+top_hold_buffers_3_c1,lualaba_nne,route,-0.023,-0.389,,0,0,,,f35cc28
+top_hold_buffers_3,lualaba_nne,final,0.004,0.000,0.009,0,0,1454.5,9912,f35cc28

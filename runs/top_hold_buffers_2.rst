@@ -192,3 +192,6 @@ What was not checked
 No trial was signed off. Trial D was taken to its final database only to count its buffers,
 and G to its routed database. The trials' changes are not in the repository, and no layout
 picture or congestion map was taken of them.
+
+The cause of the unreached pins, and a build that meets the target with delay cells, are in
+runs/top_hold_buffers_3.rst.
