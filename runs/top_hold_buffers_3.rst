@@ -146,9 +146,12 @@ late enable at the gate, SS        +103.9 ps      +39.7 ps
 top power at TT, sign-off's run    94.18 mW       93.84 mW
 ================================== ============== ==============
 
-The top's worst setup path lies inside ``u_feedback`` and is the top's own, not a path into
-the tiles. It and the late enable lose margin to the delay cells' own delay at SS on the
-paths they share with hold, and to the smaller allowances. Both still pass.
+The top's worst setup path runs from ``u_feedback.g_bank[0].slice[23]``, whose clock arrives
+at 731.5 ps at SS behind its bank's clock gate, to ``u_feedback.choice[186]``. It is the top's
+own, not a path into the tiles, and carries no delay cell. The flow's threshold swaps stopped
+at +3.7 ps, against +13.1 ps in the first build, and we did not trace why the same logic
+ended with less margin here. The late enable of ``g_current[5]``'s gate also passes with
+less, +39.7 ps at SS against +103.9 ps.
 
 What failed or was not checked
 ------------------------------
