@@ -83,7 +83,7 @@ runs/.
    * - CL-4
      - The tile views carry none of the tile's derates, so flat timing read hold up to 55 ps worse than the views at SS and 27 ps at FF, and missed by 8.1 ps.
      - serious
-     - The top's flow repairs hold with an early derate on the views' delays and 1.20 on their checks, which cover the measured gap at both corners. The derate was 0.85 until release 1.1 took it to 0.90, the largest gap measured on release 1.1's tile.
+     - The top's flow repairs hold with an early derate on the views' delays and 1.20 on their checks, which cover the measured gap at both corners. The derate was 0.85 until release 1.1 took it to 0.90, which covers the largest gap measured on release 1.1's tile (31.1 ps at FF).
      - runs/own_checks_6.rst and runs/view_gap_2.rst
    * - CL-5
      - Flat timing left port paths unjudged, and counted its port budgets from a mean that took in the tiles' registers, where the enable of ``g_current[5]``'s clock gate read -18.9 ps.
@@ -194,15 +194,15 @@ Each of its items has a row here with the run that covers it.
    * - R11-3
      - The top's hold buffers at most 3,200 in the final database, by class.
      - met
-     - runs/top_hold_buffers_3.rst, 1,314 (4,774), with HB delay cells for hold repair, and runs/top_hold_buffers_2.rst for the trials before
+     - runs/top_hold_buffers_3.rst and runs/release_1_1.rst, 1,314 (4,774), with HB delay cells for hold repair, and runs/top_hold_buffers_2.rst for the trials before
    * - R11-4
      - Standard-cell power at full load below release 1.0's 160.77 mW, with idle and line rate within 15% and 90% of it.
      - met
-     - runs/top_clock_6.rst and runs/release_1_1.rst, 131.82 mW (160.77), idle 5.5%, line rate 84.6%
+     - runs/release_1_1.rst, 131.36 mW (160.77), idle 5.2%, line rate 84.6%
    * - R11-5
      - Both levels signed off with ``--record``, then one release build from a clean checkout.
      - met, except our targets check on the tile's utilization (signoff/pending)
-     - runs/release_1_1.rst, commit 87cde13, SIGNOFF PASS at both levels with the release bars, read-back 20 of 20
+     - runs/release_1_1.rst, commit f35cc28, SIGNOFF PASS at both levels with the release bars, read-back 20 of 20
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

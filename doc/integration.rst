@@ -10,7 +10,7 @@ limits. The function and registers are in the Lualaba-NNE specification and the 
 specification.
 
 Every figure below is of release 1.1, the tile with its scripted clock tree and the top built
-on it, which both sign off (runs/release_1_1.rst, built from commit 87cde13). The limits that
+on it, which both sign off (runs/release_1_1.rst, built from commit f35cc28). The limits that
 are still open are listed at the end.
 
 Outline
@@ -137,7 +137,7 @@ add, the budget is split between them as follows.
 level       share     feed                                   result
 =========== ========= ====================================== =========================
 tile        1.0%      its M6 supply pins                     0.38% on VDD, 0.28% on VSS
-top         2.0%      the bump points on M9                  1.07% on VDD, 1.36% on VSS
+top         2.0%      the bump points on M9                  1.08% on VDD, 1.36% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -155,11 +155,11 @@ valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 =========================== ========= ============ ============ ========== ==========
 part                        idle mW   line rate mW full load mW idle/full  line/full
 =========================== ========= ============ ============ ========== ==========
-tile, mean of eight         0.676     12.761       15.124       4.5%       84.4%
-top's own logic             1.907     9.493        10.841       17.6%      87.6%
+tile, mean of eight         0.676     12.761       15.125       4.5%       84.4%
+top's own logic             1.444     9.023        10.373       13.9%      87.0%
 SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
-standard cells, block       7.301     111.567      131.817      5.5%       84.6%
-whole block                 15.301    119.567      139.817      10.9%      85.5%
+standard cells, block       6.840     111.100      131.355      5.2%       84.6%
+whole block                 14.840    119.100      139.355      10.6%      85.5%
 =========================== ========= ============ ============ ========== ==========
 
 The specification bounds the standard cells' idle power at 15% of full load and line rate at
@@ -172,8 +172,8 @@ inverters and clock gates with the nets they drive), is the following part of th
 clock network               idle mW   line rate mW full load mW idle share line share full share
 =========================== ========= ============ ============ ========== ========== ==========
 tile, mean of eight         0.425     2.295        2.566        62.9%      18.0%      17.0%
-top's own logic             0.994     2.338        2.607        52.1%      24.6%      24.0%
-standard cells, block       4.451     20.755       23.194       61.0%      18.6%      17.6%
+top's own logic             0.995     2.354        2.626        68.9%      26.1%      25.3%
+standard cells, block       4.451     20.771       23.214       65.1%      18.7%      17.7%
 =========================== ========= ============ ============ ========== ========== ==========
 
 Clocks
@@ -197,7 +197,7 @@ sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`
 ``cfg_clk_out`` stays low.
 
 The clock is taken as driven by an x8 buffer of the module's clock distribution
-(``BUFx8_ASAP7_75t_L``). The top's registers are some 535 ps behind the ``clk`` pin at SS. The
+(``BUFx8_ASAP7_75t_L``). The top's registers are some 541 ps behind the ``clk`` pin at SS. The
 port budgets count from the mean clock arrival at the registers that the ports feed or are fed
 by, and the Liberty views, written with the tree in place, carry that latency in their arcs.
 Timing uses 30 ps setup and 10 ps hold uncertainty and 5% derate on cells and nets, with 10% on
@@ -329,8 +329,9 @@ Known limits
 
 * Timing on the tile views reads setup into the tiles kinder than flat timing, since the
   views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
-  passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 40 ps allowance for it, and
-  flat timing meets with +14.9 ps at SS (runs/release_1_1.rst).
+  passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 30 ps allowance for it,
+  the largest gap measured on release 1.1's tile, and flat timing meets with +3.6 ps at SS on
+  a path inside the top (runs/release_1_1.rst).
 * The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
   forwarded clock a clock of its own, which readers drop, so an integrator times it from the
   netlist, SPEF and SDC.

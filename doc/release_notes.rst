@@ -4,19 +4,25 @@ Lualaba-NNE release notes
 Release 1.1
 -----------
 
-Release 1.1 is the build of commit 87cde13. It changes the clock trees and nothing else of the
-design: the RTL, the outline, the pin placement, the port budgets and the limits are those of
-release 1.0. The tile's tree above its clock gates is now drawn by script from the data flow,
-with a branch of matched depth for the ungated registers in place of a delay chain, and the
-top's tree follows the shallower tile. One ``make signoff`` built it from a clean checkout in
-an empty build folder. Both levels end SIGNOFF PASS with the release bars, the tile with 28
-checks and the top with 31, and flat timing, scan shift, the power targets and the hand-off
-read-back pass on the same databases. Our targets check fails on the tile's routed
-utilization, 55.9% against our band of 57% to 58% (runs/release_1_1.rst).
+Release 1.1 is the build of commit f35cc28. It changes the clock trees and the top's route
+stage and nothing else of the design: the RTL, the outline, the pin placement, the port
+budgets and the limits are those of release 1.0. The tile's tree above its clock gates is now
+drawn by script from the data flow, with a branch of matched depth for the ungated registers
+in place of a delay chain, and the top's tree follows the shallower tile. The top repairs hold
+with the kit's HB delay cells, routes in detail in a session of its own, and keeps view
+allowances sized to the measured gap. One ``make signoff`` built it from a clean checkout in
+an empty build folder. Both levels end SIGNOFF PASS with the release bars, the tile with 28 checks and the top with 31, and
+flat timing, scan shift, the power targets and the hand-off read-back pass on the same
+databases. Our targets check fails on the tile's routed utilization, 55.9% against our band
+of 57% to 58% (runs/release_1_1.rst).
 
-To rebuild it, check out commit 87cde13, link ``build/`` to an empty folder and run::
+To rebuild it, check out commit f35cc28, link ``build/`` to an empty folder and run::
 
     make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--release
+
+A first build of release 1.1, from commit 87cde13, also signed off at both levels, but held
+3,219 hold buffers at the top and kept release 1.0's view allowances. Commit f35cc28 replaces
+it, and runs/release_1_1.rst keeps its figures beside the new ones.
 
 The hand-off is built by ``make handoff`` into ``build/handoff/`` and holds the same views as
 release 1.0's. The committed text views under ``views/`` are release 1.1's.
@@ -25,19 +31,19 @@ release 1.0's. The committed text views under ``views/`` are release 1.1's.
 figure                          release 1.0                  release 1.1
 =============================== ============================ ============================
 clock                           1.0 GHz at SS, top setup     1.0 GHz at SS, top setup
-                                +15.0 ps                     +16.7 ps
-hold at FF                      +5.2 ps top, +5.9 ps tile    +6.6 ps top, +4.5 ps tile
-flat timing                     setup +8.2 ps at SS,         setup +14.9 ps at SS,
-                                hold +5.2 ps at FF           hold +4.5 ps at FF
+                                +15.0 ps                     +3.6 ps
+hold at FF                      +5.2 ps top, +5.9 ps tile    +8.9 ps top, +4.5 ps tile
+flat timing                     setup +8.2 ps at SS,         setup +3.6 ps at SS,
+                                hold +5.2 ps at FF           hold +3.1 ps at FF
 tile registers' clock at SS     383 to 443 ps                265 to 313 ps
-top registers' mean clock, SS   728 ps                       535.5 ps
-top hold buffers                4,774                        3,219
+top registers' mean clock, SS   728 ps                       540.9 ps
+top hold buffers                4,774                        1,314
 static IR drop                  top 1.39%, tile 0.27%        top 1.36%, tile 0.38%
-standard-cell power, TT         10.80 mW idle, 137.69 mW     7.30 mW idle, 111.57 mW
-                                line rate, 160.77 mW full    line rate, 131.82 mW full
-clock network at full load      50.71 mW                     23.19 mW
+standard-cell power, TT         10.80 mW idle, 137.69 mW     6.84 mW idle, 111.10 mW
+                                line rate, 160.77 mW full    line rate, 131.36 mW full
+clock network at full load      50.71 mW                     23.21 mW
 tile routed utilization         57.7%                        55.9%
-SLVT share, gated flops         2.1%, 94.9%                  2.0%, 94.9%
+SLVT share, gated flops         2.1%, 94.9%                  2.1%, 94.9%
 =============================== ============================ ============================
 
 For an integrator the views change in their clock latency, since the top's registers now see
@@ -49,8 +55,6 @@ Open in release 1.1
 
 * The tile's routed utilization is below our band, since the tree took some 900 cells out of
   an outline that this release keeps (signoff/pending).
-* The top's hold buffers number 3,219 against the target of 3,200 (signoff/pending,
-  runs/top_hold_buffers_2.rst).
 * The items that release 1.0 left open below still stand, and at the release bars the
   tile's mutants 90 and 96 survive, which the tile's own bench catches (runs/verification.rst).
 

@@ -43,3 +43,5 @@ top_hold_buffers_2_h,lualaba_nne,detailed_route,-0.042,-0.149,,0,,,12026,87cde13
 top_hold_buffers_2_i,lualaba_nne,detailed_route,-0.084,-0.545,,0,,,12298,87cde13
 top_hold_buffers_3_c1,lualaba_nne,route,-0.023,-0.389,,0,0,,,f35cc28
 top_hold_buffers_3,lualaba_nne,final,0.004,0.000,0.009,0,0,1454.5,9912,f35cc28
+release_1_1_f35cc28,nne_tile,final,0.015,0.000,0.004,0,0,4540.9,30776,f35cc28
+release_1_1_f35cc28,lualaba_nne,final,0.004,0.000,0.009,0,0,1454.5,9912,f35cc28

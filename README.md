@@ -7,28 +7,29 @@ four symbols, and the top holds the sample history, the decision feedback, six c
 profiles in two 256x64 SRAMs and an AXI4-Lite port. The block is built as a hard macro on
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Final top of release 1.1: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_clock_6.png)
+![Final top of release 1.1: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_hold_buffers_3.png)
 
 ## Status
 
-Release 1.1 is the build of commit 87cde13, made by one `make signoff SIGNOFF_FLAGS=--release`
+Release 1.1 is the build of commit f35cc28, made by one `make signoff SIGNOFF_FLAGS=--release`
 on eight threads from a clean checkout in an empty build folder (runs/release_1_1.rst). Both
 levels end **SIGNOFF PASS** with the release bars: the tile with 28 checks and the top with 31,
 the die-area goal among them. In the same run flat timing at SS and FF in both modes, scan
 shift through all 18 chains and the three power figures pass on the same databases, and the
 hand-off read-back passes on all 20 views. Our targets check fails on one item, the tile's
 routed utilization of 55.9% against our band of 57% to 58%, which signoff/pending lists. The
-table under Targets and results is of that build. Later commits change only records,
-documents, the pending list and how the power and scan-shift scripts clear their object
-folders.
+table under Targets and results is of that build. Later commits change only records and
+documents.
 
 Release 1.1 gives the tile a clock tree drawn by script above its clock gates (see the clock
-distribution section of doc/plan.rst), which the top then follows. Against release 1.0 the
-tile's registers see the clock at 265 to 313 ps at SS in place of 383 to 443 ps, the top's
-registers at a mean of 535.5 ps in place of 728 ps, the top has 3,219 hold buffers in place
-of 4,774, and the block's standard cells take 131.82 mW at full load in place of 160.77 mW, of
-which 23.19 mW is clock in place of 50.71 mW. Release 1.0 is the build of commit 41397a7
-(runs/release_1_0.rst), and doc/release_notes.rst says how to rebuild either.
+distribution section of doc/plan.rst), which the top then follows, and the top repairs hold
+with the kit's HB delay cells. Against release 1.0 the tile's registers see the clock at 265
+to 313 ps at SS in place of 383 to 443 ps, the top's registers at a mean of 540.9 ps in place
+of 728 ps, the top has 1,314 hold cells in place of 4,774, and the block's standard cells take
+131.36 mW at full load in place of 160.77 mW, of which 23.21 mW is clock in place of 50.71 mW.
+The top's view allowances are sized to the measured gap between the tile views and flat
+timing. Release 1.0 is the build of commit 41397a7 (runs/release_1_0.rst), and
+doc/release_notes.rst says how to rebuild either.
 
 The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
 and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
@@ -42,18 +43,10 @@ Open:
 * The tile's routed utilization is 55.9%, below our band of 57% to 58%, since the tree took
   some 900 cells out of an outline that this release keeps. It is listed in signoff/pending,
   and `make targets` fails on it.
-* The top's hold buffers number 3,219 against the target of 3,200. Eight trials beyond the
-  release's own tree aims missed it or did not reach a routed database, and signoff/pending
-  lists it with what limits it. The sample inputs' class, 1,729 of the buffers, varies by some
-  300 between builds at the route stage's repair, and its margins are the next thing to size
-  (runs/top_hold_buffers_2.rst).
-* The top's port skew passes with 0.95 ps to spare, since the sample registers sit ahead of
-  the mean.
-* The view allowances in the top's flow are release 1.0's. The measured gap supports an early
-  derate of 0.90 in place of 0.85 on the views' delays and 30 ps of setup allowance into the
-  tiles in place of 40 (runs/view_gap_2.rst). A top built with them had 3,448 hold buffers
-  after global route against the release's 3,219 (runs/top_hold_buffers_2.rst), and the
-  release keeps release 1.0's allowances. They are larger than the measured gap needs.
+* The top's setup passes with 3.6 ps to spare at SS, and flat hold at FF with 3.1 ps, less
+  than the first build of release 1.1 had (16.7 and 4.5 ps). The worst setup path runs from a
+  feedback bank register to a `choice` register inside `u_feedback` and carries no delay
+  cell. The flow's threshold swaps stopped at +3.7 ps on it (runs/top_hold_buffers_3.rst).
 * The drop figures hold for the bump map of the integration notes. A package's bump map must
   keep those places, or the drop must be analysed again.
 * The top's Liberty view has no arc for `cfg_clk_out`.
@@ -65,11 +58,11 @@ Open:
 
 ## Targets and results
 
-Figures are of release 1.1, commit 87cde13, from the sign-off runs with the release bars and
+Figures are of release 1.1, commit f35cc28, from the sign-off runs with the release bars and
 our own checks on the same databases, all in the one `make signoff` of runs/release_1_1.rst.
 That record also has release 1.0's figures beside them.
 
-| target | limit | release 1.1 (87cde13) |
+| target | limit | release 1.1 (f35cc28) |
 |---|---|---|
 | throughput | 32 symbols per valid cycle | 32 |
 | latency, every decision | at most 20 cycles | 10 |
@@ -77,30 +70,30 @@ That record also has release 1.0's figures beside them.
 | mutants | 85% of 30, 70% of 20 | tile 100% and 90%, top 100% and 95% |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.1% and 97.0% |
 | tile cells | about 27,000 | 28,409 synthesized, 30,776 routed with taps |
-| top cells | about 10,000 | 5,134 synthesized, 11,754 routed |
+| top cells | about 10,000 | 5,134 synthesized, 9,912 routed |
 | tile setup at SS, 1.0 GHz | slack not negative | +14.9 ps |
 | tile hold at FF | slack not negative | +4.5 ps |
 | tile port skew | at most 50 ps | 25.5 ps at SS |
-| top setup at SS | slack not negative | +16.7 ps |
-| top hold | slack not negative | +6.6 ps at FF |
-| top port skew | at most 50 ps | 49.0 ps at SS |
-| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 52.8 ps at SS |
-| flat timing | slack not negative | setup +14.9 ps at SS, hold +18.6 ps at SS and +4.5 ps at FF, port paths +13.3 ps at worst |
-| late enable at the clock gates | slack not negative | +103.9 ps at SS, +314.6 ps at FF |
+| top setup at SS | slack not negative | +3.6 ps |
+| top hold | slack not negative | +8.9 ps at FF |
+| top port skew | at most 50 ps | 38.3 ps at SS |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 51.6 ps at SS |
+| flat timing | slack not negative | setup +3.6 ps at SS, hold +18.6 ps at SS and +3.1 ps at FF, port paths +12.1 ps at worst |
+| late enable at the clock gates | slack not negative | +39.7 ps at SS, +274.8 ps at FF |
 | router markers | none | 0 at both levels |
 | DRC | no class beyond a stock block's | pass at both levels |
 | static IR drop, tile | 1.0% | 0.38% VDD, 0.28% VSS |
-| static IR drop, top | 2.0% | 1.07% VDD, 1.36% VSS |
+| static IR drop, top | 2.0% | 1.08% VDD, 1.36% VSS |
 | die area | at most 110,000 um2 | 107,443 um2 (472.608 x 227.340 um) |
 | routed tile utilization | 57% to 58% | **55.9%, missed** (listed in signoff/pending) |
 | keep-out | no cells, no signal wires | none of either |
-| SLVT share | at most 28% | 2.0% of the block |
+| SLVT share | at most 28% | 2.1% of the block |
 | flops behind clock gates | at least 90% | 94.9% of the block |
-| idle and line-rate power | at most 15% and 90% of full load | idle 5.5%, line rate 84.6% (7.30, 111.57 and 131.82 mW of standard cells, TT) |
+| idle and line-rate power | at most 15% and 90% of full load | idle 5.2%, line rate 84.6% (6.84, 111.10 and 131.36 mW of standard cells, TT) |
 | tile registers' clock arrival | at most 340 ps at SS | 265 to 313 ps, skew 48.1 ps |
-| top registers' mean clock arrival | at most 600 ps at SS | 535.5 ps |
-| top hold buffers | at most 3,200 | **3,219, missed** (listed in signoff/pending) |
-| standard-cell power at full load | below 160.77 mW | 131.82 mW, 23.19 mW of it clock |
+| top registers' mean clock arrival | at most 600 ps at SS | 540.9 ps |
+| top hold buffers | at most 3,200 | 1,314, 1,299 of them HB4xp67 delay cells |
+| standard-cell power at full load | below 160.77 mW | 131.36 mW, 23.21 mW of it clock |
 
 ## Layout of the repository
 
@@ -140,9 +133,9 @@ levels from a clean checkout to GDS, builds each level's hand-off views and runs
 it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
 figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
 ends with a list of the steps that failed. It takes hours, so it runs outside CI. In the build
-of runs/release_1_1.rst, on eight threads, the whole run took 2 hours 6 minutes. The tile took
-25 minutes from synthesis to its final database and the top 55 minutes to GDS. The top's
-sign-off run took 22 minutes, drc and mutants most of it, and the tile's 8, beside the top's
+of runs/release_1_1.rst, on eight threads, the whole run took 2 hours 12 minutes. The tile took
+25 minutes from synthesis to its final database and the top 61 minutes to GDS. The top's
+sign-off run took 23 minutes, drc and mutants most of it, and the tile's 9, beside the top's
 flow. Release 1.0's build took 3 hours 52 minutes on another machine (runs/release_1_0.rst).
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the final
