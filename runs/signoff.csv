@@ -20,15 +20,15 @@ nne_tile,bench_latency_cycles,10
 nne_tile,bench_symbols_per_valid_cycle,32
 nne_tile,bench_window_end_ns,5669.3
 nne_tile,bench_window_start_ns,1670.3
-nne_tile,cell_area_um2,4540.93
-nne_tile,core_area_um2,8211.46
-nne_tile,die_area_um2,8692.01
+nne_tile,cell_area_um2,4529.25
+nne_tile,core_area_um2,7961.38
+nne_tile,die_area_um2,8435.4
 nne_tile,excepted_endpoints,0
 nne_tile,exceptions,2
-nne_tile,hold_slack_ns,0.004475
+nne_tile,hold_slack_ns,0.004027
 nne_tile,period_ns,1
-nne_tile,power_mw,9.18033
-nne_tile,setup_slack_ns,0.014858
+nne_tile,power_mw,9.19613
+nne_tile,setup_slack_ns,0.013826
 nne_tile,synth_cells,28409
 nne_tile,timed_endpoints,12968
-nne_tile,wire_length_um,168667
+nne_tile,wire_length_um,168919

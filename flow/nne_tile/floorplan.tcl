@@ -5,12 +5,14 @@ source flow/common/pdn.tcl
 open_netlist $build_dir/1_synth.v
 
 # Outline from the routed tile's cells and taps, so that routed utilization lands between 57%
-# and 58%. A core of 80 steps of 2.16 um came to 57.7% on the routed tile and 82 steps to
-# 56.4%. Width is a multiple of 0.432 um and height of 2.16 um, so that sites and tracks repeat
-# on the edges.
+# and 58%. At the full width and 80, 78 and 77 steps of 2.16 um, the routed tile held 4,588,
+# 4,562 and 4,586 um2 (55.9%, 56.98% and 58.02%), since its hold buffers vary by some 30 um2
+# from one outline to the next. A band only 79 um2 wide then needs its middle on the cells,
+# which 108 sites by 79 steps give (4,578 um2). Width is a multiple of 0.432 um and height of
+# 2.16 um, so that sites and tracks repeat on the edges.
 set margin 1.08
-set core_width 47.52
-set core_height 172.80
+set core_width 46.656
+set core_height 170.64
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 make_core [list 0 0 $die_width $die_height] \
