@@ -274,7 +274,7 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 The tile's tree is drawn by script down to the clock gates, and the tree builder makes only
-the leaf trees below them. A tile is 47.52 um wide and 172.80 um tall, its clock pin sits
+the leaf trees below them. A tile is 46.656 um wide and 170.64 um tall, its clock pin sits
 on the south edge at x = 21.76 um, and its gated registers fill the whole height. So the
 tree runs up the middle of the tile. Every register, gated or not, reaches the clock pin
 through the same sequence of stages:
@@ -290,8 +290,8 @@ tap                 fine gate                               staging gate, or an 
 leaf                tree builder                            tree builder
 =================== ======================================= ===================================
 
-The trunk is one x16 buffer above the pin that drives 86 um of wire north to the middle of
-the core. On M5, at the default width of 24 nm, that wire has 1.67 kohm and 14.8 fF, so its
+The trunk is one x16 buffer above the pin that drives 85 um of wire north to the middle of
+the core. On M5, at the default width of 24 nm, that wire has 1.65 kohm and 14.6 fF, so its
 own delay is about 12 ps and the buffer's about 21 ps at SS, with a slew of about 20 ps at
 the far end. A wire of twice the width would save about 6 ps and take two tracks over
 the whole height, so the clock nets keep the default width on M4 to M6. The root gate sits
@@ -304,7 +304,7 @@ of stages and both scale alike from SS to FF.
 
 Each column is a binary tree along the tile's height. Level 1 has two nodes at a quarter
 and three quarters of the height, level 2 four and level 3 eight, so that a level-3 node
-serves a band 21.6 um tall and the whole 47.52 um wide. No tap is then more than about
+serves a band 21.33 um tall and the whole 46.656 um wide. No tap is then more than about
 34 um of wire from its node. The level-1 buffers are x16, because they also take the taps
 that move up the column (below), and levels 2 and 3 are x12.
 
@@ -336,8 +336,8 @@ At the top, the eight tile clock pins hang on a binary tree of their own under t
 tiles. It starts at an x16 buffer beside the ``clk`` port and branches at the middle of the
 row, of each half and of each quarter, also with x16 buffers, and each quarter's buffer
 drives the clock pins of two tiles, which now carry only the input of the tile's trunk
-buffer. What sets its delay is distance: the port sits at x = 129 um on the south edge,
-and the farthest tile pin, tile 7's at x = 412 um, is 333 um of wire away, which no tree
+buffer. What sets its delay is distance: the port sits at x = 127 um on the south edge,
+and the farthest tile pin, tile 7's at x = 406 um, is 329 um of wire away, which no tree
 can shorten. On the 19.3 ohm and 0.17 fF a micron that the flow assumes for clock wires,
 the longest span of 138 um alone costs about 30 ps, and the four stages come to about
 200 ps at SS. Larger buffers do not help, since the spans are wire-limited, and repeaters
@@ -347,8 +347,10 @@ The top's registers and the SRAMs are on the tree that the tree builder makes fo
 behind a chain of x4 buffers at the port. The chain is as long as it takes to bring the
 mean arrival at our registers to the latest tile pin's arrival plus the tiles' insertion
 delay (the latest register of the tile view), so that a tile's registers and ours are
-clocked together. With the tile's tree of release 1.1 that mean comes to about 560 ps at
-SS, against 728 ps in release 1.0. Each SRAM clock pin gets a buffer of its own on the
+clocked together. In release 1.2 the latest tile pin is reached at 201 ps and the tile
+view's insertion delay is 317 ps at SS, so the mean must be at least 518 ps. A single
+buffer in the chain already gives 544 ps, and after the port registers are centred the
+mean is 551 ps, against 728 ps in release 1.0. Each SRAM clock pin gets a buffer of its own on the
 tree net that brings it nearest 60 ps ahead of that mean, since the macro holds its inputs
 for 50 ps after the edge at every corner, while its outputs, 218 ps after the edge, have
 setup to spare. The clock mux is fed from early in the chain, with the delay that it skips
@@ -366,6 +368,19 @@ registers hang under eight clock gates and the decision registers under one gate
 subtree runs along the east half of the strip. So after the tree, a gate whose port
 registers run late moves its clock pin one level up the tree at a time, as does a late
 ungated port register, and early port registers go behind x8 delay buffers.
+
+Two things about the tree builder shape the gated branches. It takes each clock gate for a
+macro and, by default, clusters such sinks four at a time over up to 350 um, so one
+buffer drove gates across half the die. In release 1.1 the registers of bank 0 were then
+clocked 190 ps after the mean of ours, and their path to the choice registers was the
+worst at the top. We give the builder clusters of at most 50 um, so that each tile's bank gate joins
+its neighbours. Second, raising a gate a level at a time can hang it on a buffer far away.
+The sample gates in the west column came to hang on one buffer 110 um east of them, whose
+unbuffered wire gave them 250 to 320 ps edges at SS and an ICG setup time of 125 ps. So
+after the port registers are centred, each gate more than 40 um from its driver goes behind
+an x8 buffer next to it and its neighbours, with an x8 repeater every 40 um back to the
+driver, and the port registers are centred once more without raising any pin more than
+40 um. The clock mux is left out, since its long feed from the root chain is deliberate.
 
 The price is clock path that the two levels do not share, about 500 ps on each side at SS.
 With 5% derate it takes about 50 ps from every path between the tiles and the top, which
@@ -458,6 +473,10 @@ each tile takes its ten samples from the pins on its south edge. Each tile's can
 drop into the strip and run east to the feedback unit, and decisions leave on the east
 edge below a 25 x 25 um keep-out in the northeast corner, which holds the module's
 process and temperature monitor. AXI4-Lite, clock, resets and scan are on the south edge.
+The die's west column is 10 um wide, so the tiles start 12.528 um from the west edge
+(rounded up to the 0.432 um macro grid), and its east column is 30 um wide. The rows stop
+at the keep-out's west edge above its south edge, so no cell, tap or endcap can be placed
+there, and placement and routing blockages on M1 to M9 cover it.
 
 Each SRAM is placed flush with the south core edge under the middle of its half (under
 tiles 1 and 2, and under tiles 5 and 6), mirrored so that its pin edge faces its loader.
@@ -473,15 +492,21 @@ M5 straps of its own at half the core's pitch, which cross its M4 supply stripes
 M8, since most of the drop lay in the SRAMs' own feed. The stacked vias from M5 to M8 keep
 six rows of cuts, because their M6 landings may be at most 640 nm tall.
 
-The top is fed from bumps over its M9 straps, 44 for VDD and 55 for VSS, each a 16 um pad.
-A rail's bumps stand two strap pitches (43.2 um) apart across the die and 50 um apart along
-it, and the two rails are offset by half of that both ways. A pad that would reach past the
-die edge moves inward while its strap stays under it, which keeps the VSS column on the
-westmost strap. No point of the die is then more than 50 um from a bump of either rail. The
-drop analysis is fed at three points on the strap under each pad, which
-``flow/lualaba_nne/bumps.tcl`` prints from the placed top for the sign-off configuration.
-The static drop of 3% per rail is shared as 1.0% inside a tile and 2.0% in the top's grid,
-since the two add.
+The top is fed from bumps over its M9 straps, 44 for VDD and 54 for VSS, each a 16 um pad.
+A rail's bumps stand on every other strap of the rail (43.2 um apart across the die) and
+50 um apart along it, and the two rails are offset by half of that both ways. The rows are
+placed symmetrically about the die's middle, so on the die of release 1.2 (225.18 um tall)
+the VSS rows lie at y = 12.59 + 50i um (i = 0 to 4) and the VDD rows at 37.59 + 50i um
+(i = 0 to 3). A pad that would reach past the die edge moves inward while its strap stays
+under it, which keeps the VSS column on the westmost strap, and no pad may reach into the
+keep-out, which drops the top VSS bump of the eastmost column. Where a rail's last bumped
+strap ends more than 30 um short of the east edge, its eastmost strap gets bumps too: on
+this die VDD's bumped straps end at x = 421.16 um, 44.5 um from the edge, so the strap at
+442.76 um carries a column as well. No point of the die is then more than 50 um from a
+bump of either rail. The drop analysis is fed at three points on the strap under each pad,
+which ``flow/lualaba_nne/bumps.tcl`` prints from the placed top for the sign-off
+configuration. The static drop of 3% per rail is shared as 1.0% inside a tile and 2.0% in
+the top's grid, since the two add.
 
 Sizes
 ~~~~~
@@ -492,6 +517,40 @@ times 1.24, divided by 0.58. With the tile's cell area taken from the first synt
 and its height kept at about four times its width (so that eight tiles and the strip
 give a die twice as wide as tall), the outline is derived in the run records and fixed at
 RTL freeze, after one placed, repaired and clock-tree run of the full tile at 1.0 GHz.
+
+Release 1.2 derives the outline again from release 1.1's routed tile, whose cells and taps
+cover 4,588 um2. The band of 57% to 58% then asks for a core of 7,910 to 8,049 um2. The
+core's steps are 0.432 um in width and 2.16 um in height, so that sites and tracks repeat
+on its edges. A step of height changes the core by about 100 um2 and a step of width by
+about 74 um2, while the band is only 79 um2 of cells wide.
+
+We first took steps out of the height alone. Every tile pin is on the south edge, so the
+pins keep their spans there, the clock trunk and the two columns up the middle get
+shorter, and the top keeps its tile pitch, its channels and the SRAMs' places exactly. But
+the routed cell area moves with the outline, mostly through the hold buffers, by some
+30 um2 from one outline to the next:
+
+============================ ============= ================ ===============
+core                         area          routed cells     utilization
+============================ ============= ================ ===============
+47.52 x 172.80 (release 1.1) 8,211 um2     4,588 um2        55.9%
+47.52 x 168.48               8,006 um2     4,562 um2        56.98%
+47.52 x 166.32               7,904 um2     4,586 um2        58.02%
+47.088 x 168.48              7,933 um2     4,580 um2        57.7%
+46.656 x 170.64              7,961 um2     4,575 um2        57.5%
+============================ ============= ================ ===============
+
+So no height alone puts the cells inside the band with room on both sides, and we took two
+steps of width and one of height. The core of 46.656 x 170.64 um (108 sites by 79 steps)
+has the band's middle at 4,578 um2, 3 um2 from the routed cells, and leaves 37 um2 below
+and 43 um2 above. The last two rows were routed side by side, and the narrower of them
+also kept the register skew lower (53.2 ps against 58.0 ps at SS). The narrower tile leaves
+the pins far apart (192 pins on 46.7 um, against a least pitch of 0.096 um) and shortens
+the strip buses, and the shorter height shortens the trunk and the columns. The pitch
+becomes 53.136 um with the same 4.32 um channels.
+
+The tile is then 48.816 x 172.80 um, and the die 465.696 x 225.180 um (104,865 um2, 2.07
+times as wide as tall), against 472.608 x 227.340 um (107,443 um2) in release 1.1.
 
 ============================= ===================== ===================
 item                          tile                  top

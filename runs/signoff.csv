@@ -3,19 +3,19 @@ lualaba_nne,bench_latency_cycles,10
 lualaba_nne,bench_symbols_per_valid_cycle,32
 lualaba_nne,bench_window_end_ns,5669.3
 lualaba_nne,bench_window_start_ns,1670.3
-lualaba_nne,cell_area_um2,1454.46
-lualaba_nne,core_area_um2,104438
-lualaba_nne,die_area_um2,107443
+lualaba_nne,cell_area_um2,1437.19
+lualaba_nne,core_area_um2,101900
+lualaba_nne,die_area_um2,104865
 lualaba_nne,excepted_endpoints,24
 lualaba_nne,exceptions,8
-lualaba_nne,hold_slack_ns,0.008912
+lualaba_nne,hold_slack_ns,0.007603
 lualaba_nne,max_delays_ns,0.5
 lualaba_nne,period_ns,1
-lualaba_nne,power_mw,93.8416
-lualaba_nne,setup_slack_ns,0.003554
+lualaba_nne,power_mw,93.9502
+lualaba_nne,setup_slack_ns,0.029833
 lualaba_nne,synth_cells,5134
 lualaba_nne,timed_endpoints,7798
-lualaba_nne,wire_length_um,234645
+lualaba_nne,wire_length_um,231576
 nne_tile,bench_latency_cycles,10
 nne_tile,bench_symbols_per_valid_cycle,32
 nne_tile,bench_window_end_ns,5669.3

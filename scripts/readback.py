@@ -15,6 +15,11 @@ CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 # The kit has no layout of the SRAM, which stays a black box in the top's GDS.
 BLACK_BOXES = {"fakeram_256x64"}
+# The clock that a level forwards to an output, with the clock input its model relates it to
+FORWARDED = {"lualaba_nne": ("clk", "cfg_clk_out")}
+# The SDC's load on every output, in fF
+OUTPUT_LOAD = 4
+ARC_TOLERANCE = 2.0
 TIMEOUT = 1800
 
 results = []
@@ -44,6 +49,13 @@ def marks(text, key):
     prefix = f"READBACK {key}"
     return [line[len(prefix):].strip() for line in text.splitlines()
             if line == prefix or line.startswith(prefix + " ")]
+
+
+def fill(template, **values):
+    """A Tcl script's {name} fields filled in, with its own braces left alone."""
+    for name, value in values.items():
+        template = template.replace("{" + name + "}", str(value))
+    return template
 
 
 def warnings(text):
@@ -245,6 +257,69 @@ puts "READBACK hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
 write_sdc -no_timestamp -digits 6 {written}
 """
 
+# The late latency of the clock at a port after the clock's own edge, as /opt/signoff/sdc.tcl measures it
+PORT_LATENCY = r"""
+proc port_latency {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error port [get_ports $name]] vertices] 0]
+  foreach edge {rise fall} {
+    set latest ""
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+      if {$mark ne [expr {$edge eq "rise" ? "^" : "v"}]} continue
+      set latency [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+      if {$latest eq "" || $latency > $latest} { set latest $latency }
+    }
+    $paths finish
+    if {$latest ne ""} { puts "READBACK arc $edge [sta::time_sta_ui $latest]" }
+  }
+}
+"""
+
+# The forwarded clock in the model's terms, without derates and with the clock inputs undriven.
+# OpenSTA has no command to take a driving cell off a port, and a null cell leaves it undriven.
+NETLIST_ARC = PORT_LATENCY + r"""
+if {[get_ports -quiet {port}] ne ""} {
+  unset_timing_derate
+  set data [all_inputs -no_clocks]
+  foreach port [all_inputs] {
+    if {$port ni $data} { sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all }
+  }
+  port_latency {port}
+}
+"""
+
+# The level's Liberty model in OpenSTA, in a wrapper that uses only the forwarded clock
+ARC_WRAPPER = """module arc_wrapper ({clock}, {port});
+  input {clock};
+  output {port};
+  {design} u_model (.{clock}({clock}), .{port}({port}));
+endmodule
+"""
+
+ARC_SESSION = r"""
+suppress_msg 1212
+foreach lib {{libs}} { read_liberty $lib }
+puts "READBACK stage liberty"
+set cell [get_lib_cells -quiet {library}/{design}]
+if {$cell ne ""} {
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[[$arc_set to] name] ne "{port}"} continue
+    set edges [lsort [lmap arc [$arc_set timing_arcs] { string cat [$arc from_edge_name] - [$arc to_edge_name] }]]
+    puts "READBACK arc set [[$arc_set from] name] [$arc_set role] $edges"
+  }
+}
+read_verilog {wrapper}
+link_design arc_wrapper
+puts "READBACK stage netlist"
+create_clock -period 1000 [get_ports {clock}]
+set_propagated_clock [all_clocks]
+set_load {load} [get_ports {port}]
+port_latency {port}
+"""
+
 TIME_COMMANDS = ("create_clock", "create_generated_clock", "set_clock_uncertainty", "set_input_delay",
                  "set_output_delay", "set_max_delay", "set_min_delay", "set_clock_latency")
 
@@ -290,17 +365,20 @@ def check_timing(level, folder, work, corner, mode):
         return
     written = work / f"{level}.{mode}.{corner}.written.sdc"
     script = work / f"{level}.{mode}.{corner}.tcl"
-    script.write_text(TIMING_SESSION.format(libs=" ".join(libs), netlist=netlist, design=level, spef=spef,
-                                            sdc=sdc, written=written))
+    session = TIMING_SESSION.format(libs=" ".join(libs), netlist=netlist, design=level, spef=spef,
+                                    sdc=sdc, written=written)
+    if mode == "func" and level in FORWARDED:
+        session += fill(NETLIST_ARC, port=FORWARDED[level][1])
+    script.write_text(session)
     log = work / f"{level}.{mode}.{corner}.log"
     text, problem = run(["sta", "-no_init", "-no_splash", "-exit", str(script)], log)
     if text is None:
         report(False, view, f"sta could not read the views: {problem}")
-        return
+        return None
     stages = [line.strip() for line in marks(text, "stage")]
     if stages != ["liberty", "netlist", "spef", "sdc"]:
         report(False, view, f"sta stopped after {stages[-1] if stages else 'nothing'}, see {log}")
-        return
+        return None
     noise = warnings(text)
     counts = []
     for line in marks(text, "annotation"):
@@ -329,6 +407,69 @@ def check_timing(level, folder, work, corner, mode):
     except ValueError:
         faults.append("no slack reported")
     report(not faults, view, "; ".join(faults) if faults else detail)
+    return text
+
+
+def latencies(text):
+    """The rise and fall latencies that a session printed, in ps, or None."""
+    found = {}
+    for line in marks(text or "", "arc"):
+        words = line.split()
+        if len(words) == 2 and words[0] in ("rise", "fall"):
+            try:
+                found[words[0]] = float(words[1])
+            except ValueError:
+                return None
+    return found if set(found) == {"rise", "fall"} else None
+
+
+def check_arc(level, folder, work, corner, timing):
+    """The forwarded clock's arc in the level's Liberty model against the netlist's latencies."""
+    view = f"arc {level} {corner}"
+    clock, port = FORWARDED[level]
+    lib = folder / f"{level}_{corner}.lib"
+    libs = platform(f"liberty_files {corner}") + platform(f"dict get $sram_libs {corner}")
+    if level != "nne_tile":
+        libs.append(str(folder / f"nne_tile_{corner}.lib"))
+    libs.append(str(lib))
+    missing = [path for path in libs if not Path(path).exists()]
+    if missing:
+        report(False, view, f"missing {' '.join(missing)}")
+        return
+    netlist = latencies(timing)
+    if netlist is None:
+        report(False, view, f"the func {corner} timing session printed no latency of {port}")
+        return
+    wrapper = work / f"{level}.arc.v"
+    wrapper.write_text(ARC_WRAPPER.format(clock=clock, port=port, design=level))
+    script = work / f"{level}.arc.{corner}.tcl"
+    script.write_text(PORT_LATENCY + fill(ARC_SESSION, libs=" ".join(libs), library=f"{level}_{corner}",
+                                          design=level, wrapper=wrapper, clock=clock, port=port, load=OUTPUT_LOAD))
+    log = work / f"{level}.arc.{corner}.log"
+    text, problem = run(["sta", "-no_init", "-no_splash", "-exit", str(script)], log)
+    if text is None:
+        report(False, view, f"sta could not read the model: {problem}")
+        return
+    arcs = [line.strip() for line in marks(text, "arc set")]
+    model = latencies(text)
+    noise = warnings(text)
+    faults = []
+    if arcs != [f"{clock} combinational fall-fall rise-rise"]:
+        faults.append(f"{port} has {len(arcs)} arcs" + (f" ({'; '.join(arcs)})" if arcs else "")
+                      + f", not one positive_unate combinational arc from {clock}")
+    if model is None:
+        faults.append(f"no latency of {clock} at {port} through the model, see {log}")
+    else:
+        off = {edge: model[edge] - netlist[edge] for edge in ("rise", "fall")}
+        if max(abs(value) for value in off.values()) > ARC_TOLERANCE:
+            faults.append(f"at {OUTPUT_LOAD} fF the model gives rise {model['rise']:.1f} ps and fall "
+                          f"{model['fall']:.1f} ps, the netlist {netlist['rise']:.1f} ps and {netlist['fall']:.1f} ps")
+    if noise:
+        faults.append(f"{len(noise)} warnings, first: {noise[0].strip()}")
+    detail = (f"{clock} to {port} positive_unate combinational, at {OUTPUT_LOAD} fF rise {model['rise']:.1f} ps "
+              f"and fall {model['fall']:.1f} ps, the netlist {netlist['rise']:.1f} ps and {netlist['fall']:.1f} ps"
+              if not faults else "; ".join(faults))
+    report(not faults, view, detail)
 
 
 def check_budgets(level, folder, mode, run_folder, corner):
@@ -360,10 +501,17 @@ def check(folder, work, levels, corners, modes, runs):
         sizes[level] = check_library(level, folder, work, corners)
     for level in levels:
         check_gds(level, folder, work, sizes)
+    timing = {}
     for level in levels:
         for mode in modes:
             for corner in corners:
-                check_timing(level, folder, work, corner, mode)
+                timing[level, mode, corner] = check_timing(level, folder, work, corner, mode)
+    for level in [level for level in levels if level in FORWARDED]:
+        if "func" not in modes:
+            print(f"NOTE arc {level}: not compared, the func timing sessions did not run (--modes)")
+            continue
+        for corner in corners:
+            check_arc(level, folder, work, corner, timing[level, "func", corner])
     for level in levels:
         for mode in modes:
             if runs.get(level) is None:
@@ -376,7 +524,7 @@ def check(folder, work, levels, corners, modes, runs):
     return set(failed)
 
 
-# Damaged copies of the tile's views, one fault a round, each of which a check must catch
+# Damaged copies of the views, one fault a round, each of which a check must catch
 def damage_lef(path):
     path.write_text(re.sub(r"(SIZE\s+\S+?)\d(\s+BY)", r"\1\2", path.read_text(), count=1))
 
@@ -391,6 +539,22 @@ def damage_sdc(path):
     path.write_text(path.read_text().replace("[get_ports {cfg_data[0]}]", "[get_ports {cfg_datum[0]}]", 1))
 
 
+def damage_arc(path):
+    """Cuts the timing group of the forwarded clock's port."""
+    text = path.read_text()
+    pin = text.index(f'pin("{FORWARDED["lualaba_nne"][1]}")')
+    next_pin = text.find("\n    pin(", pin)
+    start = text.find("timing()", pin, next_pin if next_pin >= 0 else len(text))
+    if start < 0:
+        return
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    path.write_text(text[:text.rindex("\n", 0, start)] + text[end + 1:])
+
+
 def damage_gds(path, work):
     source = path.with_suffix(".source.gds")
     path.rename(source)
@@ -402,15 +566,16 @@ def damage_gds(path, work):
 
 
 def self_test(folder, work):
-    level = "nne_tile"
+    tile, top = "nne_tile", "lualaba_nne"
     rounds = [
-        ("LEF SIZE cut by a digit", f"{level}.lef", damage_lef, f"gds {level}"),
-        ("GDS top cell renamed", f"{level}.gds", damage_gds, f"gds {level}"),
-        ("one net cut from the SS SPEF", f"{level}_SS.spef", damage_spef, f"timing {level} func SS"),
-        ("one port misspelt in the func SDC", f"{level}.func.sdc", damage_sdc, f"timing {level} func SS"),
+        ("LEF SIZE cut by a digit", tile, f"{tile}.lef", damage_lef, f"gds {tile}"),
+        ("GDS top cell renamed", tile, f"{tile}.gds", damage_gds, f"gds {tile}"),
+        ("one net cut from the SS SPEF", tile, f"{tile}_SS.spef", damage_spef, f"timing {tile} func SS"),
+        ("one port misspelt in the func SDC", tile, f"{tile}.func.sdc", damage_sdc, f"timing {tile} func SS"),
+        ("the clock arc cut from the top's SS Liberty", top, f"{top}_SS.lib", damage_arc, f"arc {top} SS"),
     ]
     missed = []
-    for number, (fault, name, damage, expected) in enumerate(rounds):
+    for number, (fault, level, name, damage, expected) in enumerate(rounds):
         scratch = work / f"damaged_{number}"
         shutil.rmtree(scratch, ignore_errors=True)
         scratch.mkdir(parents=True)
@@ -449,7 +614,8 @@ def main():
     parser.add_argument("--signoff-run", nargs="+", default=[], metavar="LEVEL=FOLDER",
                         help="sign-off run folders, build/LEVEL/signoff_full unless given")
     parser.add_argument("--no-signoff-run", action="store_true", help="compare no port budgets with a sign-off run")
-    parser.add_argument("--self-test", action="store_true", help="damage a copy of the tile's views and expect failures")
+    parser.add_argument("--self-test", action="store_true",
+                        help="damage copies of the tile's views and the top's Liberty and expect failures")
     arguments = parser.parse_args()
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
     folder = (ROOT / arguments.dir).resolve()

@@ -29,9 +29,9 @@ lib = { slow = "build/nne_tile/views/nne_tile_SS.lib", typical = "build/nne_tile
 [power]
 macro_mw.fakeram_256x64 = 4.0
 # Bump feed points on the M9 straps, printed by flow/lualaba_nne/bumps.tcl from the placed top:
-# 44 VDD and 55 VSS bumps of 16 um, three points on the strap under each
-sources.VDD = [["M9", 32.36, 32.67], ["M9", 32.36, 38.67], ["M9", 32.36, 44.67], ["M9", 32.36, 82.67], ["M9", 32.36, 88.67], ["M9", 32.36, 94.67], ["M9", 32.36, 132.67], ["M9", 32.36, 138.67], ["M9", 32.36, 144.67], ["M9", 32.36, 182.67], ["M9", 32.36, 188.67], ["M9", 32.36, 194.67], ["M9", 75.56, 32.67], ["M9", 75.56, 38.67], ["M9", 75.56, 44.67], ["M9", 75.56, 82.67], ["M9", 75.56, 88.67], ["M9", 75.56, 94.67], ["M9", 75.56, 132.67], ["M9", 75.56, 138.67], ["M9", 75.56, 144.67], ["M9", 75.56, 182.67], ["M9", 75.56, 188.67], ["M9", 75.56, 194.67], ["M9", 118.76, 32.67], ["M9", 118.76, 38.67], ["M9", 118.76, 44.67], ["M9", 118.76, 82.67], ["M9", 118.76, 88.67], ["M9", 118.76, 94.67], ["M9", 118.76, 132.67], ["M9", 118.76, 138.67], ["M9", 118.76, 144.67], ["M9", 118.76, 182.67], ["M9", 118.76, 188.67], ["M9", 118.76, 194.67], ["M9", 161.96, 32.67], ["M9", 161.96, 38.67], ["M9", 161.96, 44.67], ["M9", 161.96, 82.67], ["M9", 161.96, 88.67], ["M9", 161.96, 94.67], ["M9", 161.96, 132.67], ["M9", 161.96, 138.67], ["M9", 161.96, 144.67], ["M9", 161.96, 182.67], ["M9", 161.96, 188.67], ["M9", 161.96, 194.67], ["M9", 205.16, 32.67], ["M9", 205.16, 38.67], ["M9", 205.16, 44.67], ["M9", 205.16, 82.67], ["M9", 205.16, 88.67], ["M9", 205.16, 94.67], ["M9", 205.16, 132.67], ["M9", 205.16, 138.67], ["M9", 205.16, 144.67], ["M9", 205.16, 182.67], ["M9", 205.16, 188.67], ["M9", 205.16, 194.67], ["M9", 248.36, 32.67], ["M9", 248.36, 38.67], ["M9", 248.36, 44.67], ["M9", 248.36, 82.67], ["M9", 248.36, 88.67], ["M9", 248.36, 94.67], ["M9", 248.36, 132.67], ["M9", 248.36, 138.67], ["M9", 248.36, 144.67], ["M9", 248.36, 182.67], ["M9", 248.36, 188.67], ["M9", 248.36, 194.67], ["M9", 291.56, 32.67], ["M9", 291.56, 38.67], ["M9", 291.56, 44.67], ["M9", 291.56, 82.67], ["M9", 291.56, 88.67], ["M9", 291.56, 94.67], ["M9", 291.56, 132.67], ["M9", 291.56, 138.67], ["M9", 291.56, 144.67], ["M9", 291.56, 182.67], ["M9", 291.56, 188.67], ["M9", 291.56, 194.67], ["M9", 334.76, 32.67], ["M9", 334.76, 38.67], ["M9", 334.76, 44.67], ["M9", 334.76, 82.67], ["M9", 334.76, 88.67], ["M9", 334.76, 94.67], ["M9", 334.76, 132.67], ["M9", 334.76, 138.67], ["M9", 334.76, 144.67], ["M9", 334.76, 182.67], ["M9", 334.76, 188.67], ["M9", 334.76, 194.67], ["M9", 377.96, 32.67], ["M9", 377.96, 38.67], ["M9", 377.96, 44.67], ["M9", 377.96, 82.67], ["M9", 377.96, 88.67], ["M9", 377.96, 94.67], ["M9", 377.96, 132.67], ["M9", 377.96, 138.67], ["M9", 377.96, 144.67], ["M9", 377.96, 182.67], ["M9", 377.96, 188.67], ["M9", 377.96, 194.67], ["M9", 421.16, 32.67], ["M9", 421.16, 38.67], ["M9", 421.16, 44.67], ["M9", 421.16, 82.67], ["M9", 421.16, 88.67], ["M9", 421.16, 94.67], ["M9", 421.16, 132.67], ["M9", 421.16, 138.67], ["M9", 421.16, 144.67], ["M9", 421.16, 182.67], ["M9", 421.16, 188.67], ["M9", 421.16, 194.67], ["M9", 464.36, 32.67], ["M9", 464.36, 38.67], ["M9", 464.36, 44.67], ["M9", 464.36, 82.67], ["M9", 464.36, 88.67], ["M9", 464.36, 94.67], ["M9", 464.36, 132.67], ["M9", 464.36, 138.67], ["M9", 464.36, 144.67], ["M9", 464.36, 182.67], ["M9", 464.36, 188.67], ["M9", 464.36, 194.67]]
-sources.VSS = [["M9", 7.56, 7.67], ["M9", 7.56, 13.67], ["M9", 7.56, 19.67], ["M9", 7.56, 57.67], ["M9", 7.56, 63.67], ["M9", 7.56, 69.67], ["M9", 7.56, 107.67], ["M9", 7.56, 113.67], ["M9", 7.56, 119.67], ["M9", 7.56, 157.67], ["M9", 7.56, 163.67], ["M9", 7.56, 169.67], ["M9", 7.56, 207.67], ["M9", 7.56, 213.67], ["M9", 7.56, 219.67], ["M9", 50.76, 7.67], ["M9", 50.76, 13.67], ["M9", 50.76, 19.67], ["M9", 50.76, 57.67], ["M9", 50.76, 63.67], ["M9", 50.76, 69.67], ["M9", 50.76, 107.67], ["M9", 50.76, 113.67], ["M9", 50.76, 119.67], ["M9", 50.76, 157.67], ["M9", 50.76, 163.67], ["M9", 50.76, 169.67], ["M9", 50.76, 207.67], ["M9", 50.76, 213.67], ["M9", 50.76, 219.67], ["M9", 93.96, 7.67], ["M9", 93.96, 13.67], ["M9", 93.96, 19.67], ["M9", 93.96, 57.67], ["M9", 93.96, 63.67], ["M9", 93.96, 69.67], ["M9", 93.96, 107.67], ["M9", 93.96, 113.67], ["M9", 93.96, 119.67], ["M9", 93.96, 157.67], ["M9", 93.96, 163.67], ["M9", 93.96, 169.67], ["M9", 93.96, 207.67], ["M9", 93.96, 213.67], ["M9", 93.96, 219.67], ["M9", 137.16, 7.67], ["M9", 137.16, 13.67], ["M9", 137.16, 19.67], ["M9", 137.16, 57.67], ["M9", 137.16, 63.67], ["M9", 137.16, 69.67], ["M9", 137.16, 107.67], ["M9", 137.16, 113.67], ["M9", 137.16, 119.67], ["M9", 137.16, 157.67], ["M9", 137.16, 163.67], ["M9", 137.16, 169.67], ["M9", 137.16, 207.67], ["M9", 137.16, 213.67], ["M9", 137.16, 219.67], ["M9", 180.36, 7.67], ["M9", 180.36, 13.67], ["M9", 180.36, 19.67], ["M9", 180.36, 57.67], ["M9", 180.36, 63.67], ["M9", 180.36, 69.67], ["M9", 180.36, 107.67], ["M9", 180.36, 113.67], ["M9", 180.36, 119.67], ["M9", 180.36, 157.67], ["M9", 180.36, 163.67], ["M9", 180.36, 169.67], ["M9", 180.36, 207.67], ["M9", 180.36, 213.67], ["M9", 180.36, 219.67], ["M9", 223.56, 7.67], ["M9", 223.56, 13.67], ["M9", 223.56, 19.67], ["M9", 223.56, 57.67], ["M9", 223.56, 63.67], ["M9", 223.56, 69.67], ["M9", 223.56, 107.67], ["M9", 223.56, 113.67], ["M9", 223.56, 119.67], ["M9", 223.56, 157.67], ["M9", 223.56, 163.67], ["M9", 223.56, 169.67], ["M9", 223.56, 207.67], ["M9", 223.56, 213.67], ["M9", 223.56, 219.67], ["M9", 266.76, 7.67], ["M9", 266.76, 13.67], ["M9", 266.76, 19.67], ["M9", 266.76, 57.67], ["M9", 266.76, 63.67], ["M9", 266.76, 69.67], ["M9", 266.76, 107.67], ["M9", 266.76, 113.67], ["M9", 266.76, 119.67], ["M9", 266.76, 157.67], ["M9", 266.76, 163.67], ["M9", 266.76, 169.67], ["M9", 266.76, 207.67], ["M9", 266.76, 213.67], ["M9", 266.76, 219.67], ["M9", 309.96, 7.67], ["M9", 309.96, 13.67], ["M9", 309.96, 19.67], ["M9", 309.96, 57.67], ["M9", 309.96, 63.67], ["M9", 309.96, 69.67], ["M9", 309.96, 107.67], ["M9", 309.96, 113.67], ["M9", 309.96, 119.67], ["M9", 309.96, 157.67], ["M9", 309.96, 163.67], ["M9", 309.96, 169.67], ["M9", 309.96, 207.67], ["M9", 309.96, 213.67], ["M9", 309.96, 219.67], ["M9", 353.16, 7.67], ["M9", 353.16, 13.67], ["M9", 353.16, 19.67], ["M9", 353.16, 57.67], ["M9", 353.16, 63.67], ["M9", 353.16, 69.67], ["M9", 353.16, 107.67], ["M9", 353.16, 113.67], ["M9", 353.16, 119.67], ["M9", 353.16, 157.67], ["M9", 353.16, 163.67], ["M9", 353.16, 169.67], ["M9", 353.16, 207.67], ["M9", 353.16, 213.67], ["M9", 353.16, 219.67], ["M9", 396.36, 7.67], ["M9", 396.36, 13.67], ["M9", 396.36, 19.67], ["M9", 396.36, 57.67], ["M9", 396.36, 63.67], ["M9", 396.36, 69.67], ["M9", 396.36, 107.67], ["M9", 396.36, 113.67], ["M9", 396.36, 119.67], ["M9", 396.36, 157.67], ["M9", 396.36, 163.67], ["M9", 396.36, 169.67], ["M9", 396.36, 207.67], ["M9", 396.36, 213.67], ["M9", 396.36, 219.67], ["M9", 439.56, 7.67], ["M9", 439.56, 13.67], ["M9", 439.56, 19.67], ["M9", 439.56, 57.67], ["M9", 439.56, 63.67], ["M9", 439.56, 69.67], ["M9", 439.56, 107.67], ["M9", 439.56, 113.67], ["M9", 439.56, 119.67], ["M9", 439.56, 157.67], ["M9", 439.56, 163.67], ["M9", 439.56, 169.67], ["M9", 439.56, 207.67], ["M9", 439.56, 213.67], ["M9", 439.56, 219.67]]
+# 44 VDD and 54 VSS bumps of 16 um, three points on the strap under each
+sources.VDD = [["M9", 32.36, 31.59], ["M9", 32.36, 37.59], ["M9", 32.36, 43.59], ["M9", 32.36, 81.59], ["M9", 32.36, 87.59], ["M9", 32.36, 93.59], ["M9", 32.36, 131.59], ["M9", 32.36, 137.59], ["M9", 32.36, 143.59], ["M9", 32.36, 181.59], ["M9", 32.36, 187.59], ["M9", 32.36, 193.59], ["M9", 75.56, 31.59], ["M9", 75.56, 37.59], ["M9", 75.56, 43.59], ["M9", 75.56, 81.59], ["M9", 75.56, 87.59], ["M9", 75.56, 93.59], ["M9", 75.56, 131.59], ["M9", 75.56, 137.59], ["M9", 75.56, 143.59], ["M9", 75.56, 181.59], ["M9", 75.56, 187.59], ["M9", 75.56, 193.59], ["M9", 118.76, 31.59], ["M9", 118.76, 37.59], ["M9", 118.76, 43.59], ["M9", 118.76, 81.59], ["M9", 118.76, 87.59], ["M9", 118.76, 93.59], ["M9", 118.76, 131.59], ["M9", 118.76, 137.59], ["M9", 118.76, 143.59], ["M9", 118.76, 181.59], ["M9", 118.76, 187.59], ["M9", 118.76, 193.59], ["M9", 161.96, 31.59], ["M9", 161.96, 37.59], ["M9", 161.96, 43.59], ["M9", 161.96, 81.59], ["M9", 161.96, 87.59], ["M9", 161.96, 93.59], ["M9", 161.96, 131.59], ["M9", 161.96, 137.59], ["M9", 161.96, 143.59], ["M9", 161.96, 181.59], ["M9", 161.96, 187.59], ["M9", 161.96, 193.59], ["M9", 205.16, 31.59], ["M9", 205.16, 37.59], ["M9", 205.16, 43.59], ["M9", 205.16, 81.59], ["M9", 205.16, 87.59], ["M9", 205.16, 93.59], ["M9", 205.16, 131.59], ["M9", 205.16, 137.59], ["M9", 205.16, 143.59], ["M9", 205.16, 181.59], ["M9", 205.16, 187.59], ["M9", 205.16, 193.59], ["M9", 248.36, 31.59], ["M9", 248.36, 37.59], ["M9", 248.36, 43.59], ["M9", 248.36, 81.59], ["M9", 248.36, 87.59], ["M9", 248.36, 93.59], ["M9", 248.36, 131.59], ["M9", 248.36, 137.59], ["M9", 248.36, 143.59], ["M9", 248.36, 181.59], ["M9", 248.36, 187.59], ["M9", 248.36, 193.59], ["M9", 291.56, 31.59], ["M9", 291.56, 37.59], ["M9", 291.56, 43.59], ["M9", 291.56, 81.59], ["M9", 291.56, 87.59], ["M9", 291.56, 93.59], ["M9", 291.56, 131.59], ["M9", 291.56, 137.59], ["M9", 291.56, 143.59], ["M9", 291.56, 181.59], ["M9", 291.56, 187.59], ["M9", 291.56, 193.59], ["M9", 334.76, 31.59], ["M9", 334.76, 37.59], ["M9", 334.76, 43.59], ["M9", 334.76, 81.59], ["M9", 334.76, 87.59], ["M9", 334.76, 93.59], ["M9", 334.76, 131.59], ["M9", 334.76, 137.59], ["M9", 334.76, 143.59], ["M9", 334.76, 181.59], ["M9", 334.76, 187.59], ["M9", 334.76, 193.59], ["M9", 377.96, 31.59], ["M9", 377.96, 37.59], ["M9", 377.96, 43.59], ["M9", 377.96, 81.59], ["M9", 377.96, 87.59], ["M9", 377.96, 93.59], ["M9", 377.96, 131.59], ["M9", 377.96, 137.59], ["M9", 377.96, 143.59], ["M9", 377.96, 181.59], ["M9", 377.96, 187.59], ["M9", 377.96, 193.59], ["M9", 421.16, 31.59], ["M9", 421.16, 37.59], ["M9", 421.16, 43.59], ["M9", 421.16, 81.59], ["M9", 421.16, 87.59], ["M9", 421.16, 93.59], ["M9", 421.16, 131.59], ["M9", 421.16, 137.59], ["M9", 421.16, 143.59], ["M9", 421.16, 181.59], ["M9", 421.16, 187.59], ["M9", 421.16, 193.59], ["M9", 442.76, 31.59], ["M9", 442.76, 37.59], ["M9", 442.76, 43.59], ["M9", 442.76, 81.59], ["M9", 442.76, 87.59], ["M9", 442.76, 93.59], ["M9", 442.76, 131.59], ["M9", 442.76, 137.59], ["M9", 442.76, 143.59], ["M9", 442.76, 181.59], ["M9", 442.76, 187.59], ["M9", 442.76, 193.59]]
+sources.VSS = [["M9", 7.56, 6.59], ["M9", 7.56, 12.59], ["M9", 7.56, 18.59], ["M9", 7.56, 56.59], ["M9", 7.56, 62.59], ["M9", 7.56, 68.59], ["M9", 7.56, 106.59], ["M9", 7.56, 112.59], ["M9", 7.56, 118.59], ["M9", 7.56, 156.59], ["M9", 7.56, 162.59], ["M9", 7.56, 168.59], ["M9", 7.56, 206.59], ["M9", 7.56, 212.59], ["M9", 7.56, 218.59], ["M9", 50.76, 6.59], ["M9", 50.76, 12.59], ["M9", 50.76, 18.59], ["M9", 50.76, 56.59], ["M9", 50.76, 62.59], ["M9", 50.76, 68.59], ["M9", 50.76, 106.59], ["M9", 50.76, 112.59], ["M9", 50.76, 118.59], ["M9", 50.76, 156.59], ["M9", 50.76, 162.59], ["M9", 50.76, 168.59], ["M9", 50.76, 206.59], ["M9", 50.76, 212.59], ["M9", 50.76, 218.59], ["M9", 93.96, 6.59], ["M9", 93.96, 12.59], ["M9", 93.96, 18.59], ["M9", 93.96, 56.59], ["M9", 93.96, 62.59], ["M9", 93.96, 68.59], ["M9", 93.96, 106.59], ["M9", 93.96, 112.59], ["M9", 93.96, 118.59], ["M9", 93.96, 156.59], ["M9", 93.96, 162.59], ["M9", 93.96, 168.59], ["M9", 93.96, 206.59], ["M9", 93.96, 212.59], ["M9", 93.96, 218.59], ["M9", 137.16, 6.59], ["M9", 137.16, 12.59], ["M9", 137.16, 18.59], ["M9", 137.16, 56.59], ["M9", 137.16, 62.59], ["M9", 137.16, 68.59], ["M9", 137.16, 106.59], ["M9", 137.16, 112.59], ["M9", 137.16, 118.59], ["M9", 137.16, 156.59], ["M9", 137.16, 162.59], ["M9", 137.16, 168.59], ["M9", 137.16, 206.59], ["M9", 137.16, 212.59], ["M9", 137.16, 218.59], ["M9", 180.36, 6.59], ["M9", 180.36, 12.59], ["M9", 180.36, 18.59], ["M9", 180.36, 56.59], ["M9", 180.36, 62.59], ["M9", 180.36, 68.59], ["M9", 180.36, 106.59], ["M9", 180.36, 112.59], ["M9", 180.36, 118.59], ["M9", 180.36, 156.59], ["M9", 180.36, 162.59], ["M9", 180.36, 168.59], ["M9", 180.36, 206.59], ["M9", 180.36, 212.59], ["M9", 180.36, 218.59], ["M9", 223.56, 6.59], ["M9", 223.56, 12.59], ["M9", 223.56, 18.59], ["M9", 223.56, 56.59], ["M9", 223.56, 62.59], ["M9", 223.56, 68.59], ["M9", 223.56, 106.59], ["M9", 223.56, 112.59], ["M9", 223.56, 118.59], ["M9", 223.56, 156.59], ["M9", 223.56, 162.59], ["M9", 223.56, 168.59], ["M9", 223.56, 206.59], ["M9", 223.56, 212.59], ["M9", 223.56, 218.59], ["M9", 266.76, 6.59], ["M9", 266.76, 12.59], ["M9", 266.76, 18.59], ["M9", 266.76, 56.59], ["M9", 266.76, 62.59], ["M9", 266.76, 68.59], ["M9", 266.76, 106.59], ["M9", 266.76, 112.59], ["M9", 266.76, 118.59], ["M9", 266.76, 156.59], ["M9", 266.76, 162.59], ["M9", 266.76, 168.59], ["M9", 266.76, 206.59], ["M9", 266.76, 212.59], ["M9", 266.76, 218.59], ["M9", 309.96, 6.59], ["M9", 309.96, 12.59], ["M9", 309.96, 18.59], ["M9", 309.96, 56.59], ["M9", 309.96, 62.59], ["M9", 309.96, 68.59], ["M9", 309.96, 106.59], ["M9", 309.96, 112.59], ["M9", 309.96, 118.59], ["M9", 309.96, 156.59], ["M9", 309.96, 162.59], ["M9", 309.96, 168.59], ["M9", 309.96, 206.59], ["M9", 309.96, 212.59], ["M9", 309.96, 218.59], ["M9", 353.16, 6.59], ["M9", 353.16, 12.59], ["M9", 353.16, 18.59], ["M9", 353.16, 56.59], ["M9", 353.16, 62.59], ["M9", 353.16, 68.59], ["M9", 353.16, 106.59], ["M9", 353.16, 112.59], ["M9", 353.16, 118.59], ["M9", 353.16, 156.59], ["M9", 353.16, 162.59], ["M9", 353.16, 168.59], ["M9", 353.16, 206.59], ["M9", 353.16, 212.59], ["M9", 353.16, 218.59], ["M9", 396.36, 6.59], ["M9", 396.36, 12.59], ["M9", 396.36, 18.59], ["M9", 396.36, 56.59], ["M9", 396.36, 62.59], ["M9", 396.36, 68.59], ["M9", 396.36, 106.59], ["M9", 396.36, 112.59], ["M9", 396.36, 118.59], ["M9", 396.36, 156.59], ["M9", 396.36, 162.59], ["M9", 396.36, 168.59], ["M9", 396.36, 206.59], ["M9", 396.36, 212.59], ["M9", 396.36, 218.59], ["M9", 439.56, 6.59], ["M9", 439.56, 12.59], ["M9", 439.56, 18.59], ["M9", 439.56, 56.59], ["M9", 439.56, 62.59], ["M9", 439.56, 68.59], ["M9", 439.56, 106.59], ["M9", 439.56, 112.59], ["M9", 439.56, 118.59], ["M9", 439.56, 156.59], ["M9", 439.56, 162.59], ["M9", 439.56, 168.59]]
 
 [[crossing]]
 scheme = "reset"

@@ -49,7 +49,7 @@ regsub -all {(direction : input;)} $text "\\1\n      max_transition : 60;" text
 
 # A clock forwarded to an output port (cfg_clk_out) becomes a clock of the model's own, with
 # timing groups related to the port itself, which readers drop. The groups go, and the port
-# is left without an arc. Its timing is in the netlist with its parasitics and constraints.
+# gets a combinational arc from the block's clock input (clk) instead, measured below.
 proc drop_timing_group {text pin} {
   set start [string first "pin(\"$pin\")" $text]
   set related [string first "related_pin : \"$pin\";" $text $start]
@@ -66,12 +66,85 @@ proc drop_timing_group {text pin} {
   puts "Dropped the timing group of $pin related to itself"
   return [string replace $text [string last "\n" $text $group] $at]
 }
+set forwarded {}
+set clock_inputs {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [get_ports -quiet [get_full_name $source]]
-    if {$port ne "" && [get_property $port direction] eq "output"} {
+    if {$port eq ""} continue
+    if {[get_property $port direction] eq "output"} {
       while {[set dropped [drop_timing_group $text [get_full_name $source]]] ne $text} { set text $dropped }
+      dict set forwarded [get_full_name $port] [get_full_name $clock]
+    } elseif {![get_property $clock is_generated]} {
+      lappend clock_inputs [get_full_name $port]
     }
+  }
+}
+
+# Arcs of the forwarded clocks, at each load of the model's own template
+if {[dict size $forwarded]} {
+  set clock_inputs [lsort -unique $clock_inputs]
+  if {[llength $clock_inputs] != 1} {
+    error "A forwarded clock needs one clock input to relate its arc to, not [llength $clock_inputs]"
+  }
+  set related [lindex $clock_inputs 0]
+  if {![regexp {lu_table_template\(template_1\) \{[^\}]*index_1\("([^"]+)"\)} $text -> index]} {
+    error "No index of template_1 in $lib"
+  }
+  if {![regexp {time_unit\s*:\s*"(\d+)([fpn])s"} $text -> time_count time_prefix]
+      || ![regexp {capacitive_load_unit\s*\((\d+),\s*([fpn])[fF]\)} $text -> load_count load_prefix]} {
+    error "No time or capacitance unit in $lib"
+  }
+  set prefixes {f 1e-15 p 1e-12 n 1e-9}
+  set time_unit [expr {$time_count * [dict get $prefixes $time_prefix]}]
+  set load_unit [expr {$load_count * [dict get $prefixes $load_prefix]}]
+  # As in the model's other arcs, without derates
+  unset_timing_derate
+  set loads [lmap load [split $index ,] { string trim $load }]
+  dict for {name clock} $forwarded {
+    set port [get_ports $name]
+    set pin_start [string first "pin(\"$name\")" $text]
+    regexp -start $pin_start {capacitance : ([0-9.]+);} $text -> pin_capacitance
+    set sdc_load [sta::port_ext_pin_cap $port max]
+    set tables {}
+    # Readers add the pin's own capacitance to the load they put on it, so the index counts it,
+    # and the loads below it, out of their reach, continue the line of the first two.
+    foreach load $loads {
+      if {$load < $pin_capacitance} continue
+      set_load [sta::capacitance_sta_ui [expr {($load - $pin_capacitance) * $load_unit}]] $port
+      # OpenSTA keeps a net's reduced parasitics through set_load, and write_timing_model
+      # leaves the output nets without theirs, so the SPEF is read again at every load.
+      read_spef $handoff_dir/${design}_$corner.spef
+      sta::delays_invalid
+      sta::arrivals_invalid
+      sta::worst_slack_cmd max
+      set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+      foreach edge {rise fall} {
+        set latency [dict values [dict filter [::clock_arrival::edges $vertex $edge max] key [list $clock * $edge]]]
+        if {![llength $latency]} { error "No $edge arrival of clock $clock at $name" }
+        dict lappend tables cell_$edge [format %.5f [expr {[lindex $latency 0] / $time_unit}]]
+        dict lappend tables ${edge}_transition [format %.5f [expr {[$vertex slew $edge max] / $time_unit}]]
+      }
+    }
+    set_load [sta::capacitance_sta_ui $sdc_load] $port
+    set below [expr {[llength $loads] - [llength [dict get $tables cell_rise]]}]
+    if {$below > [llength $loads] - 2} { error "Fewer than two loads of template_1 above the capacitance of $name" }
+    lassign [lrange $loads $below end] near far
+    dict for {table values} $tables {
+      set slope [expr {([lindex $values 1] - [lindex $values 0]) / ($far - $near)}]
+      set extended [lmap load [lrange $loads 0 $below-1] { format %.5f [expr {[lindex $values 0] - ($near - $load) * $slope}] }]
+      dict set tables $table [concat $extended $values]
+    }
+    set group "      timing() \{\n        related_pin : \"$related\";\n"
+    append group "        timing_sense : positive_unate;\n        timing_type : combinational;\n"
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+      append group "        $table\(template_1) \{\n          index_1(\"$index\");\n"
+      append group "          values(\"[join [dict get $tables $table] ,]\");\n        \}\n"
+    }
+    append group "      \}\n"
+    set end [string first "\n    \}" $text $pin_start]
+    set text [string replace $text $end $end "\n$group"]
+    puts "Arc of $name from $related, rise [dict get $tables cell_rise], fall [dict get $tables cell_fall]"
   }
 }
 regsub {comment\s*: "";} $text "comment : \"Generated by flow/common/handoff_liberty.tcl from build/$design/6_final.odb\";" text

@@ -27,12 +27,22 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set centre [expr {$die_height / 2.0}]
 set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}]]
 
+set east_reach 30.0
 foreach net {VDD VSS} first {0 1} row_shift {0.5 0.0} {
   set points {}
   set bumps 0
   set index 0
-  foreach strap [straps [$block findNet $net] M9] {
-    if {$index % 2 == $first} {
+  set net_straps [straps [$block findNet $net] M9]
+  # A rail whose alternate straps end more than east_reach um short of the east edge also gets
+  # bumps on its eastmost strap. The die of release 1.2 ends short of VDD's eleventh column,
+  # which left the east edge 51 um from the nearest VDD bump.
+  set last [expr {[llength $net_straps] - 1}]
+  set last_bumped [expr {$last % 2 == $first ? $last - 1 : $last}]
+  lassign [lindex $net_straps $last_bumped] x_low - x_high
+  set east_gap [expr {$die_width - ($x_low + $x_high) / 2.0}]
+  foreach strap $net_straps {
+    set skipped [expr {$index % 2 == $first}]
+    if {$skipped && !($index == $last && $east_gap > $east_reach)} {
       incr index
       continue
     }

@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 # holds it 450 ps behind clk with a chain of delay buffers. Without it the mux is one more gate
 # in clk's tree, which the specification asks for. The constraints come back after the tree.
 delete_generated_clock [get_clocks {cfg_clk cfg_clk_out}]
+# The builder takes the clock gates for macros and clusters them four at a time over up to 350 um
+# by default, so that one buffer drove gates across half the die. Clusters of 50 um keep a
+# tile's bank gate with its neighbours.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_max_diameter 50 -repair_clock_nets
 # One leaf reached a register 60 um from its buffer, which gave 100 ps of clock slew at the
 # typical corner. A run with clusters of at most 30 um instead ran out of hold buffers below.
 repair_clock_nets -max_wire_length 40
@@ -146,6 +149,21 @@ proc legalize {} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Moves a clock pin from its net to the input net of that net's buffer, one level up the tree
+proc raise_clock_pin {iterm} {
+  global raise_limit
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+  set net [$input getNet]
+  set source [$net getFirstOutput]
+  if {[info exists raise_limit] && $source ne "NULL" && [distance [$source getInst] $iterm] > $raise_limit} { return 0 }
+  $iterm disconnect
+  $iterm connect $net
+  return 1
 }
 
 set tile_pins {}
@@ -405,24 +423,13 @@ proc delay_loads {iterms master name} {
   place_near $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# Moves a clock pin from its net to the input net of that net's buffer, one level up the tree
-proc raise_clock_pin {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set input [[$driver getInst] findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-  set net [$input getNet]
-  $iterm disconnect
-  $iterm connect $net
-  return 1
-}
-
 # Sign-off holds the port registers within 50 ps of the mean arrival of all registers, from
 # which the port budgets count. Each register is brought within the tolerance of its lead (ps,
 # in the dict leads) ahead of that mean. Gates and registers that are late move up the tree a
 # level at a time, and early registers go behind delay buffers.
 proc center_port_registers {pins leads buffer tolerance {rounds 12}} {
-  global corner_slow
+  global corner_slow port_delays
+  if {![info exists port_delays]} { set port_delays 0 }
   set block [ord::get_db_block]
   set added 0
   set raised 0
@@ -439,8 +446,8 @@ proc center_port_registers {pins leads buffer tolerance {rounds 12}} {
         dict lappend early [[$iterm getNet] getName] $iterm
       } elseif {$source ne "port"} {
         dict lappend gates $source $offset
-      } elseif {$offset > $tolerance} {
-        incr raised [raise_clock_pin $iterm]
+      } elseif {$offset > $tolerance && [raise_clock_pin $iterm]} {
+        incr raised
         incr changed
       }
     }
@@ -451,11 +458,13 @@ proc center_port_registers {pins leads buffer tolerance {rounds 12}} {
         puts "Port registers: clock source $name is no clock gate, left as it is"
         continue
       }
-      incr raised [raise_clock_pin [$gate findITerm CLK]]
-      incr changed
+      if {[raise_clock_pin [$gate findITerm CLK]]} {
+        incr raised
+        incr changed
+      }
     }
     dict for {net iterms} $early {
-      delay_loads $iterms $buffer clock_port_delay_$added
+      delay_loads $iterms $buffer clock_port_delay_[incr port_delays]
       incr added
       incr changed
     }
@@ -487,6 +496,72 @@ report_port_registers $port_clock_pins
 center_port_registers $port_clock_pins $port_leads BUFx8_ASAP7_75t_L 15.0
 puts [format "Mean of all registers %.1f ps" [mean_clock_arrival clk $corner_slow]]
 report_port_registers $port_clock_pins
+
+# Gates far from their driver
+# Raised a level at a time, the sample gates in the west column came to hang on one buffer
+# 110 um east of them, whose unbuffered wire gave them clock edges of 250 to 320 ps at SS and
+# an ICG setup time of 125 ps. Each gate more than far_gate um from its driver now goes behind
+# a buffer beside it and its neighbours, with a repeater every far_gate um back to the driver,
+# and the port registers are centred again without raising any pin farther than that.
+set far_gate 40.0
+set gate_buffer BUFx8_ASAP7_75t_L
+set far_loads {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || $inst eq $mux_gate} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [distance [$driver getInst] $iterm] <= $far_gate} continue
+  dict lappend far_loads $net $iterm
+}
+set far_groups {}
+dict for {net far} $far_loads {
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $seed $iterm] <= $far_gate} { lappend group $iterm } else { lappend rest $iterm }
+    }
+    lappend far_groups [list $net $group]
+    set far $rest
+  }
+}
+set repeaters 0
+foreach entry $far_groups {
+  lassign $entry net group
+  set name clock_gate_group_[incr repeaters]
+  set buffer [clock_buffer $gate_buffer $name $net]
+  set xs [lmap iterm $group { lindex [center $iterm] 0 }]
+  set ys [lmap iterm $group { lindex [center $iterm] 1 }]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  place_near $buffer $x $y
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  lassign [center [$net getFirstOutput]] source_x source_y
+  set steps [expr {int(ceil([distance [$net getFirstOutput] $buffer] / $far_gate))}]
+  set input [$buffer findITerm A]
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater [clock_buffer $gate_buffer ${name}_repeater_$step $net]
+    set fraction [expr {double($step) / $steps}]
+    place_near $repeater [expr {round($x + ($source_x - $x) * $fraction)}] [expr {round($y + ($source_y - $y) * $fraction)}]
+    $input disconnect
+    $input connect [[$repeater findITerm Y] getNet]
+    set input [$repeater findITerm A]
+  }
+  puts [format "Clock gates %s behind %s, %d repeaters back to %s" \
+    [join [lmap iterm $group { [$iterm getInst] getName }] ", "] $name [expr {$steps - 1}] \
+    [[[$net getFirstOutput] getInst] getName]]
+}
+legalize
+set raise_limit $far_gate
+center_port_registers $port_clock_pins $port_leads BUFx8_ASAP7_75t_L 15.0
+puts [format "Mean of all registers %.1f ps" [mean_clock_arrival clk $corner_slow]]
+report_port_registers $port_clock_pins
+
 
 # The first guess put an SRAM's pin up to 109 ps late once the port registers were centred. A
 # late pin's buffer moves to the tree net whose arrival, plus the delay from the buffer's input

@@ -70,8 +70,13 @@ if {$check eq "setup"} {
   }
 }
 
+# Setup swaps aim 15 ps above the allowances, which leaves our target of 10 ps at sign-off some
+# room for its own extraction. With a margin of 3 ps they stopped at +3.7 ps on a path that
+# sign-off then read at +3.6 ps.
+set setup_target 15.0
+
 # Met timing leaves the routed database as it is.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= ($check eq "setup" ? $setup_target : 0) && [sta::worst_slack_cmd min] >= 0} {
   puts "ECO: setup and hold met after the $check session's start"
   write_swaps $swapped $swaps
   exit
@@ -80,7 +85,7 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
 # Threshold swaps, which move no wire. What they leave gets buffers in the ECO route stage,
 # whose incremental route takes about as long as the whole detailed route.
 if {$check eq "setup"} {
-  set swapped [swap_cells setup 3 10 8 $build_dir/5_route.spef $corners]
+  set swapped [swap_cells setup $setup_target 10 8 $build_dir/5_route.spef $corners]
 } else {
   set hold_swaps [swap_cells hold 3 20 8 $build_dir/5_route.spef $corners]
 

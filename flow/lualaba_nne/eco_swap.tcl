@@ -43,8 +43,9 @@ source flow/lualaba_nne/margins.tcl
 source flow/common/threshold_swap.tcl
 report_stage 5_eco_swap_before
 set swapped {}
-if {[sta::worst_slack_cmd max] < 0} {
-  set swapped [swap_cells setup 3 10 8 $spef $corners]
+set setup_target 15.0
+if {[sta::worst_slack_cmd max] < $setup_target} {
+  set swapped [swap_cells setup $setup_target 10 8 $spef $corners]
 }
 report_stage 5_eco_swap
 puts "ECO swap: [dict size $swapped] cells swapped to a faster threshold"
