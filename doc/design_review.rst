@@ -7,7 +7,9 @@ second reading of the plan against the requirements added the cases RC-1 and RC-
 table keeps each finding, how the plan was changed, and the test or run that covers it.
 The CL rows are findings of the layout runs, each with the run record that covers it.
 The CK rows come from a reading of the tile's clock plan, written by script for release
-1.1, by a reader who again had only the requirements and the plan.
+1.1, by a reader who again had only the requirements and the plan. The FP rows come from a
+reading of release 1.2's floorplan, before the release was built, by a reader who also had
+only the requirements and the plan.
 Test names are runs of the top-level bench (``+test=NAME``), and run records are in
 runs/.
 
@@ -171,6 +173,36 @@ runs/.
      - minor
      - No change to the order. The chains already finish each gate's flops before moving on, so such a link occurs once per gate change, and the tile's hold repair covers it. The hold-buffer report counts 119 hold buffers ahead of scan inputs in the tile, against 220 in release 1.0.
      - runs/tile_clock_3.rst, hold-buffer table of the tile
+   * - FP-1
+     - The 77-step tile core (7,904 um2) leaves only 22 um2 between the 4,562 um2 that a tile had routed with and the band's upper edge, while two outlines had already differed by 26 um2, and release 1.1's 4,588 um2 would give 58.05%.
+     - moderate
+     - The 77-step tile was routed and held 4,586 um2 (58.02%), which confirmed the case. Two cores near the band's middle were then routed side by side, and the tile is 46.656 x 170.64 um (108 sites by 79 steps), which routed at 57.5% with 37 um2 of room below and 43 um2 above. The plan's sizes section gives the table.
+     - runs/tile_outline_1.rst and ``make targets``, routed utilization 57.5%
+   * - FP-2
+     - The plan gave the bumps' pitch but no rule for where their rows lie. Rows from the die's south edge leave the north edge over 50 um from a VDD bump, and release 1.1's rows kept on a lower die would put the eastmost VDD pad into the keep-out.
+     - moderate
+     - The plan states that the rows are symmetric about the die's middle and gives their positions on this die (VSS at 12.59 + 50i um, VDD at 37.59 + 50i um), and that no pad may reach into the keep-out. Deriving the map found a further case: the narrower die ends short of VDD's eleventh strap, which left the east edge 51 um from VDD. ``bumps.tcl`` now gives a rail's eastmost strap bumps when its bumped straps end more than 30 um short of the edge, which restores 44 VDD bumps.
+     - The top's sign-off ir check with the new map, 1.30% on VDD and 1.44% on VSS
+   * - FP-3
+     - The plan gives no current or grid figures from which the 1.0% and 2.0% shares of the drop can be checked.
+     - moderate
+     - No change to the shares. The drop is measured at both levels in every sign-off run, per rail, and runs/release_1_2.rst gives the figures beside release 1.1's.
+     - The sign-off ir checks, tile 0.28% and 0.34%, top 1.30% and 1.44%
+   * - FP-4
+     - Nothing in the plan kept rows, taps and wires out of the keep-out, and the 30 um east column runs the whole die height.
+     - minor
+     - The floorplan script already cut the rows at the keep-out and put placement and routing blockages over it on M1 to M9. The plan now says so.
+     - ``make targets``, 0 cells and 0 signal nets in the keep-out
+   * - FP-5
+     - The west column's width was not given, so tile 0's place and the ``clk`` port's place beside SRAM 0 could not be derived, and the path from the west column to tile 7's window pins may exceed the 350 um that the 0.6 ns budget was sized for.
+     - minor
+     - The plan gives the 10 um west column and the tiles' first x of 12.528 um, and the integration notes give every macro and pin position. The window paths to tile 7 are timed by sign-off against the tile pins' budget.
+     - The top's sign-off, setup +29.8 ps at SS over every path into the tiles
+   * - FP-6
+     - The plan's 560 ps mean was read as the latest tile pin plus the tile's latest register, which would put 360 ps inside the tile, over its 340 ps limit.
+     - minor
+     - The plan now gives both parts for release 1.2: the latest tile pin at 201 ps and the tile view's insertion delay of 317 ps, against a mean of 551 ps after the port registers are set.
+     - The top's tree stage log and runs/top_clock_7.rst
 
 Release 1.1 asks for a designed clock tree in the tile and the savings that follow at the top.
 Each of its items has a row here with the run that covers it.
@@ -203,6 +235,39 @@ Each of its items has a row here with the run that covers it.
      - Both levels signed off with ``--record``, then one release build from a clean checkout.
      - met, except our targets check on the tile's utilization (signoff/pending)
      - runs/release_1_1.rst, commit f35cc28, SIGNOFF PASS at both levels with the release bars, read-back 20 of 20
+
+Release 1.2 derives the tile's outline again from release 1.1's routed tile, shrinks the die
+to it, fixes the top's late clock branches and adds the ``cfg_clk_out`` arc. Each of its
+items has a row here with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 20 32
+
+   * - item
+     - asked
+     - state
+     - covered by
+   * - R12-1
+     - The tile's outline derived again for a routed utilization of 57% to 58%, the choice between height and width written in the plan, registers at most 340 ps at SS, no delay buffers on the ungated registers' nets, register skew at most 60.5 ps, and a whole sign-off run with ``--record``.
+     - met
+     - runs/tile_outline_1.rst, 57.5% in a core of 46.656 x 170.64 um, registers at 255.8 to 309.0 ps, skew 53.2 ps, SIGNOFF PASS with 27 checks, 1,254 hold buffers (1,499)
+   * - R12-2
+     - The die derived from the tile below 106,000 um2, the bump map, the grid and the drop analysed again, a whole sign-off run with ``--record``, and at most 1,500 hold cells at the top.
+     - met
+     - 465.696 x 225.180 um (104,865 um2), the top's sign-off with ``--record`` (SIGNOFF PASS, 30 checks, IR 1.30% and 1.44%), runs/top_clock_7.rst for the 1,371 hold cells
+   * - R12-3
+     - The cause of the late bank branches and of the late enable of ``g_current[5]``'s gate fixed in the tree, why the swaps stopped at +3.7 ps, and setup and flat setup at SS at least +10 ps with flat hold at FF no less than +3.1 ps.
+     - met
+     - runs/top_clock_7.rst, setup +29.8 ps, flat setup +13.8 ps, flat hold +7.6 ps, late enable +128.8 ps
+   * - R12-4
+     - A ``cfg_clk_out`` arc in the top's Liberty at SS and FF that the read-back checks, the allowances kept only as far as the measured gap needs them, and the views rebuilt and committed.
+     - met
+     - the read-back's ``arc lualaba_nne SS`` and ``FF`` rows, runs/view_gap_3.rst, views/ at the release commit
+   * - R12-5
+     - A review of the new floorplan before the build, both levels signed off with ``--record``, then one release build from a clean checkout that passes every step, ``make targets`` included.
+     - see runs/release_1_2.rst
+     - FP-1 to FP-6 above, runs/release_1_2.rst
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

@@ -45,3 +45,10 @@ top_hold_buffers_3_c1,lualaba_nne,route,-0.023,-0.389,,0,0,,,f35cc28
 top_hold_buffers_3,lualaba_nne,final,0.004,0.000,0.009,0,0,1454.5,9912,f35cc28
 release_1_1_f35cc28,nne_tile,final,0.015,0.000,0.004,0,0,4540.9,30776,f35cc28
 release_1_1_f35cc28,lualaba_nne,final,0.004,0.000,0.009,0,0,1454.5,9912,f35cc28
+tile_outline_1_78,nne_tile,final,0.020,0.000,,0,,4562,30547,18a2781
+tile_outline_1_77,nne_tile,final,0.017,0.000,,0,,4586,30810,18a2781
+tile_outline_1_47088,nne_tile,final,0.016,0.000,,0,,4580,,18a2781
+tile_outline_1,nne_tile,final,0.014,0.000,0.004,0,0,4529.2,30579,37b9e77
+top_clock_7_f,lualaba_nne,global_route,-0.010,-0.064,,,,,,18a2781
+top_clock_7_g,lualaba_nne,global_route,-0.052,-0.730,,,,,,37b9e77
+top_clock_7,lualaba_nne,final,0.030,0.000,0.008,0,0,1437.2,9932,6ffc13e
