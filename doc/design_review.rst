@@ -266,8 +266,8 @@ items has a row here with the run that covers it.
      - the read-back's ``arc lualaba_nne SS`` and ``FF`` rows, runs/view_gap_3.rst, views/ at the release commit
    * - R12-5
      - A review of the new floorplan before the build, both levels signed off with ``--record``, then one release build from a clean checkout that passes every step, ``make targets`` included.
-     - see runs/release_1_2.rst
-     - FP-1 to FP-6 above, runs/release_1_2.rst
+     - met
+     - FP-1 to FP-6 above, and runs/release_1_2.rst, commit 6ffc13e, every step passed with SIGNOFF PASS at both levels and the read-back at 22 of 22
 
 RC-1 is a timing hazard that zero-delay simulation cannot show directly. The bench runs
 assert the resets 10 ps before an edge and check that the design still behaves as the

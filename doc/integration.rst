@@ -9,25 +9,25 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-Every figure below is of release 1.1, the tile with its scripted clock tree and the top built
-on it, which both sign off (runs/release_1_1.rst, built from commit f35cc28). The limits that
-are still open are listed at the end.
+Every figure below is of release 1.2, the tile whose outline is derived again from release
+1.1's routed tile and the top built on it, which both sign off (runs/release_1_2.rst, built
+from commit 6ffc13e). The limits that are still open are listed at the end.
 
 Outline
 -------
 
-The outline is frozen at 472.608 x 227.340 um (107,442 um2), with tiles of 49.68 x 174.96 um.
+The outline is 465.696 x 225.180 um (104,865 um2), with tiles of 48.816 x 172.80 um.
 
 ======================== ==========================================================
 item                     value
 ======================== ==========================================================
-die                      472.608 x 227.340 um, origin at the south-west corner
+die                      465.696 x 225.180 um, origin at the south-west corner
 core                     2.16 um inside the die on every side
-tiles                    eight of 49.68 x 174.96 um at a pitch of 54.0 um, ``u_tile_t`` at
-                         x = 12.528 + 54t um, y = 50.22 um, orientation R0
+tiles                    eight of 48.816 x 172.80 um at a pitch of 53.136 um, ``u_tile_t`` at
+                         x = 12.528 + 53.136t um, y = 50.22 um, orientation R0
 SRAMs                    16.72 x 42.0 um, flush with the south core edge at y = 2.16 um,
-                         ``u_sram_0`` at x = 110.16 um (MY), ``u_sram_1`` at x = 326.16 um (R0)
-keep-out                 25 x 25 um in the north-east corner, from (447.608, 202.340)
+                         ``u_sram_0`` at x = 108.432 um (MY), ``u_sram_1`` at x = 320.976 um (R0)
+keep-out                 25 x 25 um in the north-east corner, from (440.696, 200.180)
 ======================== ==========================================================
 
 The tiles stand in one row over a 48.06 um strip that holds the top's logic and both SRAMs,
@@ -38,29 +38,29 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-final top of release 1.1, which keeps release 1.0's pin placement. The west and east pins are spread evenly over their span,
+final top of release 1.2, placed by the same script as in release 1.0 on the new die. The west and east pins are spread evenly over their span,
 and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
 edge    ports                                  layer pins    place
 ======= ====================================== ===== ======= ===================================
-west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to 225.18 um,
+west    ``s_axis_smp_tvalid``,                 M4    257     from y = 2.16 um to 223.02 um,
         ``s_axis_smp_tdata[0]`` to ``[255]``                 ``tvalid`` southmost, then
                                                              ``tdata`` in bit order, at a pitch
-                                                             of 0.868 um
+                                                             of 0.864 um
 east    ``m_axis_dec_tvalid``,                 M4    65      from y = 2.16 um to the keep-out's
-        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at 202.34 um, in the
+        ``m_axis_dec_tdata[0]`` to ``[63]``                  south edge at 200.18 um, in the
                                                              same order, at a pitch of
-                                                             3.080 um
+                                                             3.072 um
 south   ``clk``, ``rst_n``, ``cfg_rst_n``,     M5    120     between the SRAMs' halos,
-        ``test_mode``, ``scan_en``,                          x = 128.9 to 241.5 um
+        ``test_mode``, ``scan_en``,                          x = 127.2 to 238.0 um
         ``cfg_clk_out``, ``s_axil_*``
 south   ``scan_in[15:0]``, ``scan_out[15:0]``  M5    32      under their tiles, chain pair 2t
-                                                             and 2t+1 at x = 34.6 + 54t to
-                                                             35.0 + 54t um
+                                                             and 2t+1 at x = 34.2 + 53.136t to
+                                                             34.5 + 53.136t um
 south   ``scan_in[17:16]``                     M5    2       at the south-west corner,
                                                              x = 0.73 and 0.83 um
-south   ``scan_out[17:16]``                    M5    2       x = 236.22 and 236.32 um
+south   ``scan_out[17:16]``                    M5    2       x = 232.76 and 232.86 um
 ======= ====================================== ===== ======= ===================================
 
 The west and east pins are 0.096 um long and 0.024 um wide, and the south pins 0.024 um wide
@@ -70,12 +70,12 @@ the south group sit as follows.
 =============== ===========
 pin             x (um)
 =============== ===========
-``clk``         128.892
-``scan_en``     129.948
-``test_mode``   130.044
-``cfg_rst_n``   236.412
-``rst_n``       240.348
-``cfg_clk_out`` 241.500
+``clk``         127.164
+``scan_en``     128.220
+``test_mode``   128.316
+``cfg_rst_n``   232.956
+``rst_n``       236.892
+``cfg_clk_out`` 238.044
 =============== ===========
 
 Keep-out
@@ -102,11 +102,11 @@ SRAM's own M5 straps at half pitch shorten the feed.
 ========== ======= ======= ============================== ===============================
 net        layer   count   place                          extent
 ========== ======= ======= ============================== ===============================
-VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to 225.189 um,
-                           x = 6.76 + 21.6k um, k = 0     the last one to the keep-out
+VSS        M9      22      1.6 um wide, left edge at      from y = 2.151 um to 223.029 um,
+                           x = 6.76 + 21.6k um, k = 0     the last ones to the keep-out
                            to 21
-VDD        M9      22      1.6 um wide, 3.2 um east of    as VSS
-                           each VSS strap
+VDD        M9      21      1.6 um wide, 3.2 um east of    as VSS
+                           each VSS strap, k = 0 to 20
 ========== ======= ======= ============================== ===============================
 
 The block is fed from bumps over its M9 straps, 16 um pads on every other strap of each rail.
@@ -114,18 +114,22 @@ A rail's bumps stand 43.2 um apart across the die and 50 um apart along the stra
 the die's mid-height, and the two rails are offset by half of that both ways. A pad must lie
 on the die, over its strap and clear of the keep-out. The westmost VSS strap lies 7.56 um
 from the die's west edge, so the pads of that column are centred 0.44 um east of it, at
-8.0 um, with the strap still wholly under them.
+8.0 um, with the strap still wholly under them. VDD's every-other straps end at x = 421.16
+um, 44.5 um short of the east edge, so VDD's eastmost strap, at 442.76 um, carries a column
+of its own.
 
 ====== ================================== ===================================
 rail   pad centres, x                     pad centres, y
 ====== ================================== ===================================
-VDD    32.36 + 43.2j um, j = 0 to 10      38.67, 88.67, 138.67 and 188.67 um
-VSS    8.0 um, and 50.76 + 43.2j um,      13.67 + 50k um, k = 0 to 4
-       j = 0 to 9
+VDD    32.36 + 43.2j um, j = 0 to 9,      37.59, 87.59, 137.59 and 187.59 um
+       and 442.76 um
+VSS    8.0 um, and 50.76 + 43.2j um,      12.59 + 50k um, k = 0 to 4, less the
+       j = 0 to 9                         top one at x = 439.56 um, which would
+                                          reach into the keep-out
 ====== ================================== ===================================
 
-This gives 44 VDD and 55 VSS bumps. No point of the die is more than 50 um from a VDD bump
-(the south-west corner) or 41 um from a VSS bump (the east edge).
+This gives 44 VDD and 54 VSS bumps. No point of the die is more than 49.6 um from a VDD bump
+(the south-west corner) or 45.8 um from a VSS bump (beside the keep-out).
 ``flow/lualaba_nne/bumps.tcl`` prints the feed points from the final database, three on the
 strap under each pad, for the drop analysis in ``signoff/lualaba_nne.toml``. The package's
 bump map must keep these places, or the drop must be analysed again on the new ones.
@@ -136,8 +140,8 @@ add, the budget is split between them as follows.
 =========== ========= ====================================== =========================
 level       share     feed                                   result
 =========== ========= ====================================== =========================
-tile        1.0%      its M6 supply pins                     0.38% on VDD, 0.28% on VSS
-top         2.0%      the bump points on M9                  1.08% on VDD, 1.36% on VSS
+tile        1.0%      its M6 supply pins                     0.28% on VDD, 0.34% on VSS
+top         2.0%      the bump points on M9                  1.30% on VDD, 1.44% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -148,18 +152,18 @@ Power
 -----
 
 The power figures come from bench runs on the final netlists with their parasitics, at the
-typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_1.rst).
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_2.rst).
 Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
 valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 
 =========================== ========= ============ ============ ========== ==========
 part                        idle mW   line rate mW full load mW idle/full  line/full
 =========================== ========= ============ ============ ========== ==========
-tile, mean of eight         0.676     12.761       15.125       4.5%       84.4%
-top's own logic             1.444     9.023        10.373       13.9%      87.0%
+tile, mean of eight         0.672     12.782       15.139       4.4%       84.4%
+top's own logic             1.585     8.939        10.235       15.5%      87.3%
 SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
-standard cells, block       6.840     111.100      131.355      5.2%       84.6%
-whole block                 14.840    119.100      139.355      10.6%      85.5%
+standard cells, block       6.955     111.186      131.333      5.3%       84.7%
+whole block                 14.955    119.186      139.333      10.7%      85.5%
 =========================== ========= ============ ============ ========== ==========
 
 The specification bounds the standard cells' idle power at 15% of full load and line rate at
@@ -171,9 +175,9 @@ inverters and clock gates with the nets they drive), is the following part of th
 =========================== ========= ============ ============ ========== ========== ==========
 clock network               idle mW   line rate mW full load mW idle share line share full share
 =========================== ========= ============ ============ ========== ========== ==========
-tile, mean of eight         0.425     2.295        2.566        62.9%      18.0%      17.0%
-top's own logic             0.995     2.354        2.626        68.9%      26.1%      25.3%
-standard cells, block       4.451     20.771       23.214       65.1%      18.7%      17.7%
+tile, mean of eight         0.423     2.308        2.583        63.0%      18.1%      17.1%
+top's own logic             1.142     2.439        2.699        72.0%      27.3%      26.4%
+standard cells, block       4.571     20.947       23.403       65.7%      18.8%      17.8%
 =========================== ========= ============ ============ ========== ========== ==========
 
 Clocks
@@ -190,14 +194,18 @@ clock           source  function
 ``cfg_clk`` is ``clk`` gated on every other cycle by an ICG cell, so it is high during the
 first half of every second ``clk`` cycle and rises with every other rising edge of ``clk``.
 ``cfg_clk_out`` leaves that gate's output on the south edge, and the AXI4-Lite master must
-clock its side of the interface with it, or with a clock of the same phase. The AXI4-Lite
+clock its side of the interface with it, or with a clock of the same phase. The top's Liberty views give
+it a combinational arc from ``clk``, rising with ``clk``'s rise and falling with its fall, with
+delay and edge tables over the output load. At 4 fF it reads 463.6 ps for the rise and 539.6
+ps for the fall at SS, and 278.0 and 289.4 ps at FF, within 0.2 ps of the netlist, SPEF and
+SDC. The division by two is the integrator's to declare, as a generated clock on the pin. The AXI4-Lite
 budgets are counted against ``cfg_clk``. Both domains share one clock tree, so no synchronizer
 sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`` itself, so
 ``cfg_clk_out`` then follows ``clk``. While both resets are asserted the divider is held and
 ``cfg_clk_out`` stays low.
 
 The clock is taken as driven by an x8 buffer of the module's clock distribution
-(``BUFx8_ASAP7_75t_L``). The top's registers are some 541 ps behind the ``clk`` pin at SS. The
+(``BUFx8_ASAP7_75t_L``). The top's registers are some 532 ps behind the ``clk`` pin at SS. The
 port budgets count from the mean clock arrival at the registers that the ports feed or are fed
 by, and the Liberty views, written with the tree in place, carry that latency in their arcs.
 Timing uses 30 ps setup and 10 ps hold uncertainty and 5% derate on cells and nets, with 10% on
@@ -322,19 +330,22 @@ to what the block's own timing sees. The views carry none of the tile's 5% derat
 ``write_timing_model`` ignores them. The top's repairs allow for that with an early derate of
 0.90 on the views' delays and 1.20 on their hold checks, and a setup allowance of 30 ps on
 paths into the tiles, each sized to the largest gap that we measured between the views and
-flat timing (runs/view_gap_2.rst).
+flat timing. On release 1.2 those gaps are up to 32.2 ps of hold out of the tiles and 18.8 ps
+into them at FF, and 29.5 ps of setup into them at SS, and each allowance is still needed
+(runs/view_gap_3.rst).
 
 Known limits
 ------------
 
 * Timing on the tile views reads setup into the tiles kinder than flat timing, since the
   views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
-  passed at +16.2 ps read -2.0 ps flat. Every top stage now keeps a 30 ps allowance for it,
-  the largest gap measured on release 1.1's tile, and flat timing meets with +3.6 ps at SS on
-  a path inside the top (runs/release_1_1.rst).
-* The top's Liberty view has no arc for ``cfg_clk_out``. ``write_timing_model`` makes the
-  forwarded clock a clock of its own, which readers drop, so an integrator times it from the
-  netlist, SPEF and SDC.
+  passed at +16.2 ps read -2.0 ps flat. Every top stage keeps a 30 ps allowance for it, and on
+  release 1.2 flat timing meets with +13.8 ps at SS, on a path inside the tiles, and +7.6 ps
+  of hold at FF (runs/release_1_2.rst).
+* The ``cfg_clk_out`` arc of the top's Liberty views depends only on the load. The netlist's
+  figure also moves with the edge at ``clk``, by about 6 ps at SS between an undriven pin and
+  the x8 driver of the constraints, which the arc cannot carry, as no other ``clk`` arc of the
+  views does.
 * At the release bars three mutants survive that no port of the block shows, two in the tile
   (the ``!reset`` term of ``operand_token``, which the tile's own bench catches) and one at the
   top (``output_valid`` of tile 6 stuck at 1, masked by the AND of all eight tiles). The model's tile departs from the specification in three cases that

@@ -1,6 +1,50 @@
 Lualaba-NNE release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit 6ffc13e. It is an area-recovery derivative of release 1.1:
+the RTL, the pin sides and order, the port budgets, the uncertainty and derates and the
+limits are unchanged. The tile's outline is derived again from release 1.1's routed tile, so
+that the routed tile lies inside our band of 57% to 58%, and the die follows it. The top's
+clock tree no longer clusters clock gates across half the die or hangs gates on far buffers,
+which had left bank 0's registers 144 ps late at SS, and the ECO's threshold swaps aim 15 ps
+above the allowances. The top's Liberty views have an arc from ``clk`` to ``cfg_clk_out``. One
+``make signoff`` built it from a clean checkout in an empty build folder, and every step
+passed, ``make targets`` included (runs/release_1_2.rst). Release 1.2 is the first release
+that is signed off in full.
+
+To rebuild it, check out commit 6ffc13e, link ``build/`` to an empty folder and run::
+
+    make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--release
+
+Releases 1.0 and 1.1 are rebuilt the same way from commits 41397a7 and f35cc28. Each
+commit's own flow and views build that release, since ``make signoff`` reads nothing from
+outside its checkout.
+
+=============================== ============================ ============================
+figure                          release 1.1                  release 1.2
+=============================== ============================ ============================
+die                             472.608 x 227.340 um         465.696 x 225.180 um
+                                (107,443 um2)                (104,865 um2)
+tile                            49.68 x 174.96 um, 55.9%     48.816 x 172.80 um, 57.5%
+                                routed utilization           routed utilization
+clock                           1.0 GHz at SS, top setup     1.0 GHz at SS, top setup
+                                +3.6 ps                      +29.8 ps
+hold at FF                      +8.9 ps top, +4.5 ps tile    +7.6 ps top, +4.0 ps tile
+flat timing                     setup +3.6 ps at SS,         setup +13.8 ps at SS,
+                                hold +3.1 ps at FF           hold +7.6 ps at FF
+top hold cells                  1,314                        1,371
+static IR drop                  top 1.36%, tile 0.38%        top 1.44%, tile 0.34%
+standard-cell power, TT         6.84 mW idle, 111.10 mW      6.96 mW idle, 111.19 mW
+                                line rate, 131.36 mW full    line rate, 131.33 mW full
+=============================== ============================ ============================
+
+For an integrator the outline, the tile pitch, the pin positions along each edge and the bump
+map change, and the top's Liberty views gain the ``cfg_clk_out`` arc. The integration notes
+give the new figures.
+
 Release 1.1
 -----------
 

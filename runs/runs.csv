@@ -52,3 +52,5 @@ tile_outline_1,nne_tile,final,0.014,0.000,0.004,0,0,4529.2,30579,37b9e77
 top_clock_7_f,lualaba_nne,global_route,-0.010,-0.064,,,,,,18a2781
 top_clock_7_g,lualaba_nne,global_route,-0.052,-0.730,,,,,,37b9e77
 top_clock_7,lualaba_nne,final,0.030,0.000,0.008,0,0,1437.2,9932,6ffc13e
+release_1_2_6ffc13e,nne_tile,final,0.014,0.000,0.004,0,0,4529.2,30579,6ffc13e
+release_1_2_6ffc13e,lualaba_nne,final,0.030,0.000,0.008,0,0,1437.2,9932,6ffc13e

@@ -7,32 +7,27 @@ four symbols, and the top holds the sample history, the decision feedback, six c
 profiles in two 256x64 SRAMs and an AXI4-Lite port. The block is built as a hard macro on
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Final top of release 1.1: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/top_hold_buffers_3.png)
+![Final top of release 1.2: eight tiles in a row, the strip with both SRAMs, the northeast keep-out](runs/release_1_2.png)
 
 ## Status
 
-Release 1.1 is the build of commit f35cc28, made by one `make signoff SIGNOFF_FLAGS=--release`
-on eight threads from a clean checkout in an empty build folder (runs/release_1_1.rst). Both
-levels end **SIGNOFF PASS** with the release bars: the tile with 28 checks and the top with 31,
-the die-area goal among them. In the same run flat timing at SS and FF in both modes, scan
-shift through all 18 chains and the three power figures pass on the same databases, and the
-hand-off read-back passes on all 20 views. Our targets check fails on one item, the tile's
-routed utilization of 55.9% against our band of 57% to 58%, which signoff/pending lists. The
-table under Targets and results is of that build. Later commits change only records and
-documents.
+Release 1.2 is the build of commit 6ffc13e, made by one `make signoff SIGNOFF_FLAGS=--release`
+on eight threads from a clean checkout in an empty build folder (runs/release_1_2.rst). Both
+levels end **SIGNOFF PASS** with the release bars, and flat timing at SS and FF in both modes,
+scan shift through all 18 chains, the three power figures, our targets check and the
+hand-off read-back of all 22 views pass on the same databases. Release 1.2 is the first
+release that is signed off in full. signoff/pending is empty. The table under Targets and
+results is of that build, and later commits change only records and documents.
 
-Release 1.1 gives the tile a clock tree drawn by script above its clock gates (see the clock
-distribution section of doc/plan.rst), which the top then follows, and the top repairs hold
-with the kit's HB delay cells. Against release 1.0 the tile's registers see the clock at 265
-to 313 ps at SS in place of 383 to 443 ps, the top's registers at a mean of 540.9 ps in place
-of 728 ps, the top has 1,314 hold cells in place of 4,774, and the block's standard cells take
-131.36 mW at full load in place of 160.77 mW, of which 23.21 mW is clock in place of 50.71 mW.
-The top's view allowances are sized to the measured gap between the tile views and flat
-timing. Release 1.0 is the build of commit 41397a7 (runs/release_1_0.rst), and
-doc/release_notes.rst says how to rebuild either.
+Release 1.2 derives the tile's outline again from release 1.1's routed tile, so that the
+routed tile lies inside our band of 57% to 58%, and shrinks the die to it (runs/tile_outline_1.rst).
+It also fixes the top's late feedback-bank clock branches in the tree, which takes the top's
+setup at SS from +3.6 to +29.8 ps (runs/top_clock_7.rst), and gives the top's Liberty views an
+arc for `cfg_clk_out`. Releases 1.0 (41397a7) and 1.1 (f35cc28) stay buildable at their
+commits, and doc/release_notes.rst says how.
 
-The outline is frozen at a tile of 49.68 x 174.96 um (80 double rows, core 47.52 x 172.80 um)
-and a top die of 472.608 x 227.340 um, which sign-off reads as 107,443 um2, under the
+The tile is 48.816 x 172.80 um (core 46.656 x 170.64 um, 108 sites by 79 steps of 2.16 um)
+and the die 465.696 x 225.180 um, which sign-off reads as 104,865 um2, under the
 specification's 110,000. RTL freeze was declared at commit fcb77a7. Since then the RTL changed
 once, at 0a5b5e3, for a reason from a report: the tile's `rtl` proof found 384 activation
 registers that differ from the RTL, because synthesis removes flops whose next state is a
@@ -40,16 +35,17 @@ constant, and the RTL now registers only the bits that change.
 
 Open:
 
-* The tile's routed utilization is 55.9%, below our band of 57% to 58%, since the tree took
-  some 900 cells out of an outline that this release keeps. It is listed in signoff/pending,
-  and `make targets` fails on it.
-* The top's setup passes with 3.6 ps to spare at SS, and flat hold at FF with 3.1 ps, less
-  than the first build of release 1.1 had (16.7 and 4.5 ps). The worst setup path runs from a
-  feedback bank register to a `choice` register inside `u_feedback` and carries no delay
-  cell. The flow's threshold swaps stopped at +3.7 ps on it (runs/top_hold_buffers_3.rst).
+* The routed tile's utilization of 57.5% leaves 37 um2 of cells to the band's lower edge and
+  43 um2 to its upper one, while the hold buffers moved the cell area by up to 26 um2 between
+  neighbouring outlines. A change to the tile's flow or RTL has to be checked against the band
+  again.
+* Bank 0's registers are still clocked 53 ps after the mean of the top's registers at SS,
+  because global route reads the strip's long clock wires some 50 ps later than the tree
+  stage does. The worst setup path still runs from bank 0 to a `choice` register.
 * The drop figures hold for the bump map of the integration notes. A package's bump map must
   keep those places, or the drop must be analysed again.
-* The top's Liberty view has no arc for `cfg_clk_out`.
+* The `cfg_clk_out` arc depends only on the output load, so it leaves out about 6 ps at SS
+  that the netlist shows between an undriven `clk` and the constraints' x8 driver.
 * At the release bars three mutants survive that no port shows: tile 90 and 96 (the `!reset`
   term of `operand_token`), which the tile's own bench catches but a release does not count,
   and top 99 (`output_valid` of tile 6 stuck at 1, masked by the AND of all eight tiles). The
@@ -58,42 +54,42 @@ Open:
 
 ## Targets and results
 
-Figures are of release 1.1, commit f35cc28, from the sign-off runs with the release bars and
-our own checks on the same databases, all in the one `make signoff` of runs/release_1_1.rst.
-That record also has release 1.0's figures beside them.
+Figures are of release 1.2, commit 6ffc13e, from the sign-off runs with the release bars and
+our own checks on the same databases, all in the one `make signoff` of runs/release_1_2.rst.
+That record also has release 1.1's figures beside them.
 
-| target | limit | release 1.1 (f35cc28) |
+| target | limit | release 1.2 (6ffc13e) |
 |---|---|---|
 | throughput | 32 symbols per valid cycle | 32 |
 | latency, every decision | at most 20 cycles | 10 |
 | bench runs on the RTL and final netlists | all pass | 14 of 14 at both levels |
 | mutants | 85% of 30, 70% of 20 | tile 100% and 90%, top 100% and 95% |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.1% and 97.0% |
-| tile cells | about 27,000 | 28,409 synthesized, 30,776 routed with taps |
-| top cells | about 10,000 | 5,134 synthesized, 9,912 routed |
-| tile setup at SS, 1.0 GHz | slack not negative | +14.9 ps |
-| tile hold at FF | slack not negative | +4.5 ps |
+| tile cells | about 27,000 | 28,409 synthesized, 30,579 routed with taps |
+| top cells | about 10,000 | 5,134 synthesized, 9,932 routed |
+| tile setup at SS, 1.0 GHz | slack not negative | +13.8 ps |
+| tile hold at FF | slack not negative | +4.0 ps |
 | tile port skew | at most 50 ps | 25.5 ps at SS |
-| top setup at SS | slack not negative | +3.6 ps |
-| top hold | slack not negative | +8.9 ps at FF |
-| top port skew | at most 50 ps | 38.3 ps at SS |
-| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 51.6 ps at SS |
-| flat timing | slack not negative | setup +3.6 ps at SS, hold +18.6 ps at SS and +3.1 ps at FF, port paths +12.1 ps at worst |
-| late enable at the clock gates | slack not negative | +39.7 ps at SS, +274.8 ps at FF |
+| top setup at SS | slack not negative | +29.8 ps |
+| top hold | slack not negative | +7.6 ps at FF |
+| top port skew | at most 50 ps | 41.8 ps at SS |
+| top slew | at most 320 ps, 60 ps at tile pins and registers' clock pins at TT | met, worst tile pin 52.9 ps at SS |
+| flat timing | slack not negative | setup +13.8 ps at SS, hold +16.3 ps at SS and +7.6 ps at FF, port paths +13.4 ps at worst |
+| late enable at the clock gates | slack not negative | +128.8 ps at SS, +331.7 ps at FF |
 | router markers | none | 0 at both levels |
 | DRC | no class beyond a stock block's | pass at both levels |
-| static IR drop, tile | 1.0% | 0.38% VDD, 0.28% VSS |
-| static IR drop, top | 2.0% | 1.08% VDD, 1.36% VSS |
-| die area | at most 110,000 um2 | 107,443 um2 (472.608 x 227.340 um) |
-| routed tile utilization | 57% to 58% | **55.9%, missed** (listed in signoff/pending) |
+| static IR drop, tile | 1.0% | 0.28% VDD, 0.34% VSS |
+| static IR drop, top | 2.0% | 1.30% VDD, 1.44% VSS |
+| die area | at most 110,000 um2 | 104,865 um2 (465.696 x 225.180 um) |
+| routed tile utilization | 57% to 58% | 57.5% |
 | keep-out | no cells, no signal wires | none of either |
-| SLVT share | at most 28% | 2.1% of the block |
+| SLVT share | at most 28% | 1.9% of the block |
 | flops behind clock gates | at least 90% | 94.9% of the block |
-| idle and line-rate power | at most 15% and 90% of full load | idle 5.2%, line rate 84.6% (6.84, 111.10 and 131.36 mW of standard cells, TT) |
-| tile registers' clock arrival | at most 340 ps at SS | 265 to 313 ps, skew 48.1 ps |
-| top registers' mean clock arrival | at most 600 ps at SS | 540.9 ps |
-| top hold buffers | at most 3,200 | 1,314, 1,299 of them HB4xp67 delay cells |
-| standard-cell power at full load | below 160.77 mW | 131.36 mW, 23.21 mW of it clock |
+| idle and line-rate power | at most 15% and 90% of full load | idle 5.3%, line rate 84.7% (6.96, 111.19 and 131.33 mW of standard cells, TT) |
+| tile registers' clock arrival | at most 340 ps at SS | 255.8 to 309.0 ps, skew 53.2 ps |
+| top registers' mean clock arrival | at most 600 ps at SS | 531.7 ps |
+| top hold cells | at most 1,500 | 1,371 |
+| cfg_clk_out arc in the top's Liberty | read back against the netlist | within 0.2 ps at SS and FF |
 
 ## Layout of the repository
 
@@ -133,10 +129,9 @@ levels from a clean checkout to GDS, builds each level's hand-off views and runs
 it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
 figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
 ends with a list of the steps that failed. It takes hours, so it runs outside CI. In the build
-of runs/release_1_1.rst, on eight threads, the whole run took 2 hours 12 minutes. The tile took
-25 minutes from synthesis to its final database and the top 61 minutes to GDS. The top's
-sign-off run took 23 minutes, drc and mutants most of it, and the tile's 9, beside the top's
-flow. Release 1.0's build took 3 hours 52 minutes on another machine (runs/release_1_0.rst).
+of runs/release_1_2.rst, on eight threads, the whole run took 1 hour 58 minutes. Release 1.1's took
+2 hours 12 minutes (runs/release_1_1.rst) and release 1.0's 3 hours 52 minutes on another
+machine (runs/release_1_0.rst).
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the final
 databases: GDS, LEF, Liberty at SS and FF, netlists, SPEF and stand-alone SDC for each mode,
