@@ -201,8 +201,8 @@ ps for the fall at SS, and 278.0 and 289.4 ps at FF, within 0.2 ps of the netlis
 SDC. The division by two is the integrator's to declare, as a generated clock on the pin. The AXI4-Lite
 budgets are counted against ``cfg_clk``. Both domains share one clock tree, so no synchronizer
 sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`` itself, so
-``cfg_clk_out`` then follows ``clk``. While both resets are asserted the divider is held and
-``cfg_clk_out`` stays low.
+``cfg_clk_out`` then follows ``clk``. While both resets are asserted with ``test_mode`` low,
+the divider is held and ``cfg_clk_out`` stays low.
 
 The clock is taken as driven by an x8 buffer of the module's clock distribution
 (``BUFx8_ASAP7_75t_L``). The top's registers are some 532 ps behind the ``clk`` pin at SS. The
@@ -231,8 +231,9 @@ reset alone     what it does
 ``cfg_rst_n``   clears the AXI4-Lite slave, and its ready and valid outputs fall as soon as
                 the pin falls. The samples keep flowing and decisions keep coming, and a
                 load that is running completes.
-both together   as both of the above, and it also clears the STATUS fields and stops
-                ``cfg_clk_out``. This is how power-up is recognized.
+both together   as both of the above, and it also clears the STATUS fields and, with
+                ``test_mode`` low, stops ``cfg_clk_out``. This is how power-up is
+                recognized.
 =============== =========================================================================
 
 Neither reset touches the SRAM contents or the coefficients in the tiles. After power-up the

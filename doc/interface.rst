@@ -86,7 +86,8 @@ Sample and decision streams
 ---------------------------
 
 A sample beat is taken at every edge at which ``s_axis_smp_tvalid`` is high, the core is
-out of reset, and a profile has been committed since power-up. Other beats are dropped
+out of reset, and a profile has been committed since power-up (from edge S+45 of the first
+load on). Other beats are dropped
 without notice, as timing recovery has no TREADY. A beat taken at edge E gives one
 decision beat, with ``m_axis_dec_tvalid`` high from edge E+9 to edge E+10, so the receiver
 takes it at edge E+10. The latency of every decision is therefore 10 cycles from the beat
@@ -133,7 +134,8 @@ Responses
 ~~~~~~~~~
 
 A write is checked in this order, and the first rule that applies gives its response.
-Nothing is changed by a write that gets an error.
+Nothing is changed by a write that gets an error, except an SRAM write whose core reset
+first acts at H+3.
 
 ===== ======================================================== ==========
 order condition                                                response
@@ -352,7 +354,9 @@ after it
 LOAD with OKAY just before a core   dropped if the reset acts at H+1, where the       ``axil_errors``
 reset                               loader would start, and STATUS keeps the old
                                     profile. A load that has started is abandoned
-                                    the same way
+                                    the same way. STATUS cannot show this when the
+                                    index is the active profile, so software issues
+                                    its LOAD again after a reset
 commit and core reset together      a commit raised at S+44 with the reset acting     ``core_reset``,
                                     at S+45 or later is completed in every tile, and  ``tile_commit_reset``
                                     STATUS shows it. With the reset acting at S+44
@@ -402,6 +406,7 @@ case                                outcome                                     
 =================================== ================================================= ==================
 both resets together                as each alone, and STATUS clears to 0 as at       ``rmw_reset``
                                     power-up, and ``cfg_clk_out`` stops
+                                    with ``test_mode`` low
 sample words before the first       dropped, and no decision beat is sent             ``weight_switch``,
 commit after power-up                                                                 ``rmw_reset``
 =================================== ================================================= ==================

@@ -53,7 +53,8 @@ to 31 and the current word holds samples 32 to 63. Tile t takes the ten samples
 26+4t to 35+4t as its window and decides the four in the middle, samples 29+4t to
 32+4t. Window position i (0 to 9) is sample 26+4t+i, so the decided symbols are
 window positions 3 to 6 and every symbol has three pre-cursor and three post-cursor
-samples. Only tile 0 reads ``history``, and only its samples 26 to 31.
+samples. Tiles 0 and 1 read ``history``, tile 0 its samples 26 to 31 and tile 1 samples 30
+and 31.
 
 An output beat carries the decisions for samples 29 to 60. These are the last three
 samples of the previous word and the first 29 of the current one, because the last
@@ -246,7 +247,8 @@ same way, as one row of the output adder tree that already holds the tree's cons
 offsets. The slicer compares the carry-save output sum with each threshold through one
 more carry-save adder and resolves only the sign of the difference.
 
-A tile's reset clears the valid bits and tokens from R2 on. The port registers of R1 are
+A tile's reset clears the valid bits and tokens from R2 on. A commit that the tile registers
+while its reset acts is completed. The port registers of R1 are
 not cleared, because the tile's last reset edge is the edge at which R1 takes the first
 word after the reset, and ``cand_data`` keeps its value on a reset edge.
 
