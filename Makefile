@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 OUT ?= build/signoff
 
-.PHONY: cases cases-check bench bench-top bench-tile mutants coverage fourstate fourstate-closed early-tile early-top \
+.PHONY: cases cases-check bench bench-top bench-tile bench-tile-hidden mutants coverage fourstate fourstate-closed early-tile early-top \
         tile-place top-place ci-tile-place floorplan-check floorplan-check-fails ci signoff
 
 # test cases from the reference model, for the top's bench and the tile's own
@@ -27,6 +27,33 @@ bench-top:
 
 bench-tile:
 	$(SIGNOFF) run signoff/nne_tile.toml --only lock,design,bench --out $(OUT)/bench_tile
+
+# The tile's own bench at every HIDDEN that the specification allows. Sign-off elaborates the
+# tile at the package's HIDDEN, so Icarus builds the bench here with the parameter set through
+# tb/nne_tile_hidden.sv, and runs every tests/cases/tile_*_hN case at HIDDEN = N.
+TILE_HIDDEN ?= 2 3 4
+TILE_RTL ?= rtl/nne_tile.sv
+HIDDEN_OUT ?= build/bench_tile_hidden
+bench-tile-hidden: $(addprefix bench-tile-hidden-,$(TILE_HIDDEN))
+	@echo "bench-tile-hidden: every run passed at HIDDEN = $(TILE_HIDDEN)"
+
+bench-tile-hidden-%:
+	@mkdir -p $(HIDDEN_OUT); h=$*; out=$(HIDDEN_OUT)/h$$h; \
+	iverilog -g2012 -o $$out.vvp -s nne_tile_tb -s nne_tile_hidden -Pnne_tile_hidden.HIDDEN=$$h \
+	  tb/icg_cells.v rtl/nne_pkg.sv rtl/nne_clock_gate.sv $(TILE_RTL) tb/nne_tile_tb.sv \
+	  tb/nne_tile_hidden.sv > $$out.build.log 2>&1 || { tail -20 $$out.build.log; echo "FAIL HIDDEN $$h: build"; exit 1; }; \
+	runs=$$(ls tests/cases/tile_*_h$$h.in.hex 2>/dev/null | sed 's|.*/||; s|\.in\.hex$$||'); \
+	[ -n "$$runs" ] || { echo "FAIL HIDDEN $$h: no tests/cases/tile_*_h$$h case"; exit 1; }; \
+	status=0; for run in $$runs; do \
+	  vvp -n $$out.vvp +test=$$run > $$out.$$run.log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && grep -qx "nne_tile HIDDEN $$h" $$out.$$run.log \
+	     && grep -qx "BENCH PASS" $$out.$$run.log && ! grep -q "BENCH FAIL" $$out.$$run.log; then \
+	    echo "PASS HIDDEN $$h $$run: $$(grep 'mismatches$$' $$out.$$run.log)"; \
+	  else \
+	    grep -E "^(MISMATCH|nne_tile HIDDEN|[0-9]+ cycles|stopped|watchdog)" $$out.$$run.log; \
+	    echo "FAIL HIDDEN $$h $$run, see $$out.$$run.log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 mutants:
 	$(SIGNOFF) run signoff/lualaba_nne.toml --only mutants -j 6 --out $(OUT)/mutants_top

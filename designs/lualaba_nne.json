@@ -55,7 +55,8 @@
       "+test=gaps",
       "+test=pruned",
       "+test=axil_errors",
-      "+test=rmw_reset"
+      "+test=rmw_reset",
+      "+test=cfg_reset_handshake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -171,14 +171,16 @@ IDLE      AWVALID and WVALID both high: AWREADY and WREADY rise, go to WRITE. Ot
 WRITE     the handshake: AWREADY and WREADY fall, address, data and strobes are taken and
           checked. An error or a LOAD raises BVALID with its response and goes to BRESP. A
           good LOAD also raises ``load_start`` for one cfg cycle. A good SRAM write raises
-          the request to the core and goes to WWAIT.
+          the request to the core and goes to WWAIT. With ``port_enable`` low there was no
+          handshake: AWREADY and WREADY fall, go to IDLE.
 WWAIT     the engine has acknowledged: the request falls, BVALID rises with OKAY, go to
           BRESP. Otherwise the core is in reset: the request falls, BVALID rises with
           SLVERR, go to BRESP.
 BRESP     BREADY high: BVALID falls, go to IDLE.
 READ      ARREADY falls and the address is taken and checked. A good SRAM read raises
           the request and goes to RWAIT. Anything else sets RDATA and RRESP, raises
-          RVALID and goes to RRESP.
+          RVALID and goes to RRESP. With ``port_enable`` low there was no handshake:
+          ARREADY falls, go to IDLE.
 RWAIT     as WWAIT, with RDATA set from the engine, or to zero with SLVERR.
 RRESP     RREADY high: RVALID falls, go to IDLE.
 ========= ===================================================================================
@@ -387,12 +389,14 @@ the master holding its write        afresh after the reset
 waiting behind a load               the load goes on and commits
 ``cfg_rst_n`` during a              the engine writes the whole word or nothing.      ``cfg_reset``,
 read-modify-write                   With ``cfg_rst_n`` falling just before edge H-1   ``rmw_reset``
-                                    it never starts, and just before H or H+1 it
+                                    or H there is no handshake and nothing is
+                                    written. Just before H+1 or later the engine
                                     finishes the word, even where the master gives
                                     up and gets no response
-LOAD with its handshake as          the load starts unless ``cfg_reset`` acts at      none
-``cfg_rst_n`` falls                 H+1, and the master sees no response in either
-                                    case, so only STATUS tells
+LOAD with its handshake as          with ``cfg_rst_n`` falling before H there is no   ``cfg_reset_handshake``
+``cfg_rst_n`` falls                 handshake and no load starts, and after H the
+                                    load starts. The master sees no response in
+                                    either case, so only STATUS tells
 first access after ``cfg_reset``    seen in IDLE at the first cfg edge after          ``cfg_reset``
                                     ``cfg_reset`` falls
 sample words during ``cfg_rst_n``   taken and decided as usual                        ``cfg_reset``

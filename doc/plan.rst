@@ -419,7 +419,9 @@ divider is released. The AXI4-Lite ready and valid outputs are also masked by
 edge, and they are released only at a ``cfg_clk`` edge at least two ``cfg_clk`` edges after
 ``cfg_rst_n`` rises, when ``cfg_reset`` has already cleared the slave. A mask from the
 ``clk`` registers could change at the ``clk`` edge in the middle of a ``cfg_clk`` cycle,
-which leaves no time for the 1.1 ns output budget.
+which leaves no time for the 1.1 ns output budget. The slave's WRITE and READ states read
+``port_enable`` too, and go back to IDLE when it is low, since the ready outputs then fell
+before the handshake edge and no transfer took place.
 
 A core reset clears the valid pipeline, the commit token, the loader, the SRAM engine
 and ``prev``, and sets ``history`` to zero. Words in flight and words that arrive during

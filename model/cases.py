@@ -521,6 +521,15 @@ class Run:
                      "s_axil_rready"):
             self.inputs[name] = 0
 
+    def reset_master(self, *processes, keep=False):
+        """A master reset by cfg_rst_n, as the slave is: it drives AWVALID, WVALID and ARVALID
+        low, and its address and data registers clear unless `keep`, since AXI4 leaves them free
+        during reset."""
+        self.abort_master(*processes)
+        if not keep:
+            for name in ("s_axil_awaddr", "s_axil_wdata", "s_axil_araddr"):
+                self.inputs[name] = 0
+
     def write(self, address, data, response=nne.OKAY, strobe=0xF):
         result = yield from self.axi_write(address, data, strobe)
         self.check(result == response, "write of %x to %x: response %d, expected %d"
@@ -958,7 +967,9 @@ def cfg_reset(run):
         yield 1
     yield from run.read(address, 0x5A5A0001)
 
-    # from AWREADY high, with the master giving up and the reset one cycle later
+    # from AWREADY high, with the master giving up and the reset one cycle later, in the clk
+    # cycle before the WRITE edge: AWREADY and WREADY fall with cfg_rst_n, so no handshake takes
+    # place and the word keeps its value
     address = sram_address(1, 7, 0)
     writer = run.spawn(run.axi_write(address, 0x5A5A0002), "writer")
     yield from run.wait_until(lambda: model.state == nne.WRITE)
@@ -967,8 +978,6 @@ def cfg_reset(run):
     yield 1
     run.abort_master(writer)
     yield from run.before_first_cfg_after_reset()
-    # the engine had started, so it finished the word
-    run.note_write(address, 0x5A5A0002)
     yield from run.read_back(1, 7)
 
     # from ARREADY high
@@ -1006,8 +1015,11 @@ def cfg_reset(run):
     yield from run.wait_loaded(4)
 
     # cfg_rst_n 10 ps before an edge of a read-modify-write whose handshake edge is H: before
-    # H-1 the engine never starts, and before H or H+1 it finishes the word
-    for edge, done in ((-1, False), (0, True), (1, True)):
+    # H-1 or H, AWREADY and WREADY are low at H, so no handshake takes place and nothing is
+    # written; before H+1 the handshake has taken place and the engine finishes the word. The
+    # master is reset by the same pin, so from the edge after the fall it drives its valids low
+    # and lets its address and data go (here they clear, to the address of word 0 of SRAM 0)
+    for edge, done in ((-1, False), (0, False), (1, True)):
         sram, word = 1, 14 + edge
         address = sram_address(sram, word, edge & 1)
         data = run.rng.getrandbits(32)
@@ -1017,16 +1029,126 @@ def cfg_reset(run):
         writer = run.spawn(run.axi_write(address, data), "writer")
         yield from run.wait(handshake + edge - 1 - run.cycle)
         run.spawn(run.cfg_reset(4, late=True), "reset")
-        yield from run.wait(handshake + 1 - run.cycle)
-        run.abort_master(writer)
+        yield 1
+        run.reset_master(writer)
         yield from run.before_first_cfg_after_reset()
         if done:
             run.note_write(address, data)
         yield from run.read_back(sram, word)
+    # the cleared address and data were never written
+    yield from run.read_back(0, 0)
 
     # the profile that the load brought is in use
     run.pattern = Every()
     yield from run.wait(80)
+    run.pattern = Never()
+
+
+def unshaken_write(run, address, data, fall, keep):
+    """A write whose VALIDs the slave sees at the IDLE edge H-1, with cfg_rst_n falling in the
+    clk cycle `fall` (0 or 1) of the two between H-1 and the WRITE edge H. AWREADY and WREADY
+    fall with it, so no handshake takes place at H. The master is reset by the same pin: its
+    VALIDs fall at once, and its address and data clear unless `keep`."""
+    model = run.model
+    i = run.inputs
+    yield from run.at_cfg()
+    run.check(model.state == nne.IDLE, "slave busy")
+    i["s_axil_awaddr"] = address
+    i["s_axil_awprot"] = run.rng.getrandbits(3)
+    i["s_axil_awvalid"] = 1
+    i["s_axil_wdata"] = data
+    i["s_axil_wstrb"] = 0xF
+    i["s_axil_wvalid"] = 1
+    i["s_axil_bready"] = 1
+    yield CFG
+    run.check(model.state == nne.WRITE and model.awready == 1 and model.wready == 1,
+              "AWREADY and WREADY should rise at H-1")
+    yield from unshaken_end(run, fall, keep, ("s_axil_awready", "s_axil_wready"))
+
+
+def unshaken_read(run, address, fall, keep):
+    """A read whose ARVALID the slave sees at the IDLE edge H-1, with cfg_rst_n falling as in
+    unshaken_write, so that ARREADY is low at the READ edge H."""
+    model = run.model
+    i = run.inputs
+    yield from run.at_cfg()
+    run.check(model.state == nne.IDLE, "slave busy")
+    i["s_axil_araddr"] = address
+    i["s_axil_arprot"] = run.rng.getrandbits(3)
+    i["s_axil_arvalid"] = 1
+    i["s_axil_rready"] = 1
+    yield CFG
+    run.check(model.state == nne.READ and model.arready == 1, "ARREADY should rise at H-1")
+    yield from unshaken_end(run, fall, keep, ("s_axil_arready",))
+
+
+def unshaken_end(run, fall, keep, readies):
+    model = run.model
+    i = run.inputs
+    loads = len(run.load_edges)
+    if fall:
+        yield 1
+    i["cfg_rst_n"] = 0
+    run.reset_master(keep=keep)
+    yield 1
+    run.check(all(run.out[name] == 0 for name in readies), " and ".join(readies) + " should fall with cfg_rst_n")
+    yield from run.at_cfg()
+    run.check(run.last_cfg_reset == 0, "cfg_reset should first act after H")
+    yield 1
+    yield CFG
+    run.check(run.last_cfg_reset == 1, "cfg_reset should act at H+2")
+    yield from run.wait(6)
+    i["cfg_rst_n"] = 1
+    yield from run.before_first_cfg_after_reset()
+    run.check(model.state == nne.IDLE and model.bvalid == 0 and model.rvalid == 0 and model.request == 0,
+              "the access without a handshake got a response or a request")
+    run.check(len(run.load_edges) == loads, "the access without a handshake started a load")
+
+
+def cfg_reset_handshake(run):
+    """Writes and LOADs whose ready outputs fall with cfg_rst_n before the handshake edge: a
+    transfer takes place only at an edge with VALID and READY high, so none of them does
+    anything, whether the master's address and data clear or stay."""
+    weights = run.weights()
+    images = run.image([weights, weights], {1: run.profile(weights, 28), 3: run.profile(weights, 29)})
+    # word 0 of SRAM 0, the address that a master in reset clears to, and word 88 of SRAM 1
+    images[0][0] = 0x7CDF2345A5A51CB6
+    images[1][88] = run.rng.getrandbits(64)
+    target = sram_address(1, 88, 0)
+    run.check(target == 0x0AC0, "SRAM 1, word 88, low half")
+    yield from run.power_up()
+    yield from run.write_image(images)
+    yield from run.load(1)
+    run.start_traffic(LineRate())
+    yield from run.wait(30)
+
+    # the write to SRAM 1 word 88, with cfg_rst_n falling after the clk edge between H-1 and H and
+    # the master's address and data cleared, then with them kept, then both with the fall a clk
+    # cycle earlier
+    for fall, keep in ((1, False), (1, True), (0, False), (0, True)):
+        yield from unshaken_write(run, target, 0x1C539B57, fall, keep)
+        yield from run.read_back(0, 0)
+        yield from run.read_back(1, 88)
+        yield from run.wait(10)
+    run.check(run.sram[0][0] == [0xA5A51CB6, 0x7CDF2345], "word 0 of SRAM 0")
+
+    # a LOAD of profile 3 offered in the same place neither starts a load nor writes anything
+    for fall, keep in ((1, False), (1, True), (0, True)):
+        yield from unshaken_write(run, nne.LOAD_ADDRESS, 3, fall, keep)
+        yield from run.read(nne.STATUS_ADDRESS, 2 | 1 << 4)
+        yield from run.read_back(0, 0)
+        yield from run.wait(10)
+
+    # an ID read offered in the same place gets no response, and RDATA stays as it was
+    for fall, keep in ((1, False), (1, True)):
+        yield from unshaken_read(run, nne.ID_ADDRESS, fall, keep)
+        yield from run.wait(10)
+
+    # and the slave takes both once their handshakes take place
+    yield from run.write(target, 0x1C539B57)
+    yield from run.read_back(1, 88)
+    yield from run.load(3)
+    yield from run.wait(100)
     run.pattern = Never()
 
 
@@ -1305,6 +1427,7 @@ RUNS = [
     ("pruned", pruned),
     ("axil_errors", axil_errors),
     ("rmw_reset", rmw_reset),
+    ("cfg_reset_handshake", cfg_reset_handshake),
 ]
 
 

@@ -754,10 +754,12 @@ class Model:
                 self.state = READ
         elif state == WRITE:
             self.awready = self.wready = 0
-            self.write_check(inputs, core_reset)
+            if self.handshake_taken():
+                self.write_check(inputs, core_reset)
         elif state == READ:
             self.arready = 0
-            self.read_check(inputs, core_reset)
+            if self.handshake_taken():
+                self.read_check(inputs, core_reset)
         elif state in (WWAIT, RWAIT):
             if self.engine is None:
                 self.slave_unknown()
@@ -777,6 +779,17 @@ class Model:
             if inputs["s_axil_rready"]:
                 self.rvalid = 0
                 self.state = IDLE
+
+    def handshake_taken(self):
+        """At a WRITE or READ edge the handshake took place only if port_enable is high. With
+        cfg_rst_n asserted since the IDLE edge the slave goes back to IDLE and does nothing."""
+        if self.port_enable is None:
+            self.slave_unknown()
+            return False
+        if self.port_enable == 0:
+            self.state = IDLE
+            return False
+        return True
 
     def respond(self, state, response, data):
         if state in (WRITE, WWAIT):

@@ -8,7 +8,7 @@ import random
 
 import nne_model as nne
 from cases import (CYCLE_CODE, END_CODE, MAX_CYCLES, SampleSource, ScenarioError, pack,
-                   package_hidden, profile_words, random_weights, tile_profile,
+                   package_hidden, profile_words, random_weights, signed_bits, tile_profile,
                    training_windows, weight_words)
 
 STIMULUS_FIELDS = [
@@ -229,12 +229,161 @@ def random_traffic(run, cycles, reset_rate, commit_rate, together, write_rate, v
         yield
 
 
+def configure(run, words):
+    """Writes all sixteen words, one a cycle, and commits them with no valid window."""
+    i = run.inputs
+    for address, word in enumerate(words):
+        run.idle()
+        i["cfg_write"] = 1
+        i["cfg_addr"] = address
+        i["cfg_data"] = word
+        yield
+    run.idle()
+    i["cfg_commit"] = 1
+    yield
+    run.idle()
+    for _ in range(3):
+        yield
+
+
+def output_sums(hidden, words, window):
+    """y[d][k] of a window under the configuration words, from the model's own decoders."""
+    staging = [(word, nne.WORD_MASK) for word in words]
+    hidden_weights = nne.decode_weights(staging, hidden)
+    partial = nne.decode_partial(staging, hidden)
+    output = nne.decode_output(staging, hidden)
+    sums = nne.hidden_sums(window, hidden_weights)
+    return sums, nne.activations(sums, partial), nne.output_sums(nne.activations(sums, partial), output)
+
+
+def threshold_word(rng, thresholds):
+    word = rng.getrandbits(16) << 48
+    for n, value in enumerate(thresholds):
+        word |= signed_bits(value, 16) << (16 * n)
+    return word
+
+
+# a window's sums against thresholds at y - 1, y and y + 1 of its own output sums, as
+# (offset from the target sum, or None for another sum of the same window)
+BOUNDARY_PATTERNS = [(0, 1, None), (-1, 0, 1), (1, None, 0), (0, 1, 0)]
+
+
+def slicer_boundaries(run, cases, configurations):
+    """Each case writes word 13 with thresholds placed on one window's output sums, at y and
+    y + 1 of a target sum and on another of its sums, then commits with that window valid, so
+    that the token brings the thresholds to the word that meets them. Every threshold is set in
+    turn to y, y + 1 and y - 1 of a sum, so each comparison sees both sides of its boundary."""
+    rng = run.rng
+    i = run.inputs
+    hits = {(n, difference): 0 for n in range(3) for difference in (-1, 0, 1)}
+
+    run.idle()
+    i["rst_n"] = 0
+    for _ in range(4):
+        yield
+    i["rst_n"] = 1
+    yield
+
+    for case in range(cases):
+        if case % (cases // configurations) == 0:
+            words = run.configuration(zeros=rng.choice((0, 0, 4)))
+            yield from configure(run, words)
+        win_data = run.window()
+        _, _, sums = output_sums(run.hidden, words, run.samples)
+        flat = [y for row in sums for y in row]
+        target = rng.choice(flat)
+        others = [y for y in flat if abs(y - target) > 1] or [target + 7]
+        pattern = BOUNDARY_PATTERNS[case % len(BOUNDARY_PATTERNS)]
+        thresholds = [rng.choice(others) if offset is None else target + offset
+                      for offset in pattern]
+        rng.shuffle(thresholds)
+        run.check(all(-32768 <= t <= 32767 for t in thresholds), "threshold out of 16 bits")
+        words[13] = threshold_word(rng, thresholds)
+        for y in flat:
+            for n, t in enumerate(thresholds):
+                if abs(y - t) <= 1:
+                    hits[(n, y - t)] += 1
+
+        run.idle()
+        i["cfg_write"] = 1
+        i["cfg_addr"] = 13
+        i["cfg_data"] = words[13]
+        yield
+        run.idle()
+        i["cfg_commit"] = 1
+        i["win_valid"] = 1
+        i["win_data"] = win_data
+        yield
+        # the token copies the thresholds as it enters R5, before the next write lands
+        run.idle()
+        for _ in range(3):
+            yield
+
+    run.check(all(hits.values()), "a threshold boundary left out: %s" % hits)
+    run.boundaries = hits
+    run.idle()
+    for _ in range(8):
+        yield
+
+
+# A sum equal to a threshold at HIDDEN = 2: s = (-3178, 3040), and for candidate 1 a = (-32, 26)
+# and y[1][0] = -346 = T1, so c[1][0] = 3 and cand_data is 0x67777f7b.
+EQUAL_WORDS = [
+    0x88e52e490a0852d1, 0x2db2ed2461a9deae, 0x3a3f469314583e58, 0xaf0685ae2e3ab591,
+    0x6a707a1a3e154e42, 0x33a00eb54d5ed30e, 0xf7807e9b81eac50f, 0xa88594ec25a5df1d,
+    0xfa9a08ccec8ceafa, 0xe730e9b600ebfc4d, 0x1a6f13cc181c03d4, 0x016cfd690e4eecfa,
+    0xfd73020dff7fff9c, 0x0000f96afea6fe22, 0xb87e76c1d546969d, 0xc523481c11ca5e9b,
+]
+EQUAL_WINDOW = [2, -49, 32, -127, 104, 3, 66, -121, -120, 124]
+EQUAL_CANDIDATES = 0x67777f7b
+
+
+def slicer_equal(run):
+    """The configuration written one word a cycle, a commit with no window, a few idle cycles,
+    then the one valid window."""
+    i = run.inputs
+    run.check(run.hidden == 2, "this case is at HIDDEN = 2")
+    sums, acts, outputs = output_sums(run.hidden, EQUAL_WORDS, EQUAL_WINDOW)
+    run.check(sums == [-3178, 3040] and acts[1] == [-32, 26] and outputs[1][0] == -346,
+              "the model's sums differ from the case's: %s %s %s" % (sums, acts, outputs))
+
+    run.idle()
+    i["rst_n"] = 0
+    for _ in range(4):
+        yield
+    i["rst_n"] = 1
+    yield
+    yield from configure(run, EQUAL_WORDS)
+    run.idle()
+    i["win_valid"] = 1
+    i["win_data"] = sum((s & 0xFF) << (8 * n) for n, s in enumerate(EQUAL_WINDOW))
+    yield
+    run.idle()
+    for _ in range(8):
+        yield
+    run.check(run.held is not None and candidate_bits(run.held) == EQUAL_CANDIDATES,
+              "cand_data %s, expected %08x" % (run.held, EQUAL_CANDIDATES))
+
+
 RUNS = [
     ("tile_random", dict(cycles=5000, reset_rate=0.01, commit_rate=0.02, together=0.5,
                          write_rate=0.5, valid_rate=0.7)),
     ("tile_commit_reset", dict(cycles=3000, reset_rate=0.03, commit_rate=0.05, together=0.8,
                                write_rate=0.6, valid_rate=0.5)),
 ]
+
+
+# The slicer's runs at each HIDDEN that the specification allows, named after their size; the
+# bench elaborates the tile at that size (make bench-tile-hidden).
+SLICER_HIDDEN = (2, 3, 4)
+
+
+def slicer_runs(hidden):
+    runs = [("tile_slicer_h%d" % hidden, 200 + hidden,
+             lambda run: slicer_boundaries(run, cases=160, configurations=8))]
+    if hidden == 2:
+        runs.append(("tile_slicer_equal_h2", 210, slicer_equal))
+    return runs
 
 
 def write_files(run, directory):
@@ -258,6 +407,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory", help="where the .in.hex and .out.hex files go")
     parser.add_argument("--hidden", type=int, default=package_hidden(), help="hidden neurons per tile")
+    parser.add_argument("--slicer-hidden", type=int, nargs="*", default=list(SLICER_HIDDEN),
+                        help="HIDDEN of each slicer run, which is named after it")
     parser.add_argument("--only", nargs="*", help="names of the runs to write")
     arguments = parser.parse_args()
 
@@ -268,8 +419,24 @@ def main():
         run = TileRun(name, seed, arguments.hidden)
         run.execute(lambda run: random_traffic(run, **rates))
         write_files(run, arguments.directory)
-        print("%-18s %6d cycles %5d commits %4d with reset %4d resets %5d candidate beats"
-              % (name, run.cycle, run.commits, run.meetings, run.resets, run.beats))
+        report(run)
+    for hidden in arguments.slicer_hidden:
+        for name, seed, scenario in slicer_runs(hidden):
+            if arguments.only and name not in arguments.only:
+                continue
+            run = TileRun(name, seed, hidden)
+            run.execute(scenario)
+            write_files(run, arguments.directory)
+            report(run)
+
+
+def report(run):
+    print("%-22s %6d cycles %5d commits %4d with reset %4d resets %5d candidate beats"
+          % (run.name, run.cycle, run.commits, run.meetings, run.resets, run.beats))
+    boundaries = getattr(run, "boundaries", None)
+    if boundaries:
+        print("%-22s sums at T-1, T and T+1 of T0, T1, T2: %s" % ("", ", ".join(
+            "%d/%d/%d" % tuple(boundaries[(n, d)] for d in (-1, 0, 1)) for n in range(3))))
 
 
 if __name__ == "__main__":

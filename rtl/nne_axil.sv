@@ -177,7 +177,9 @@ module nne_axil
         WRITE: begin
           awready_q <= 1'b0;
           wready_q <= 1'b0;
-          if ((write_response != RESPONSE_OKAY) | write_is_load) begin
+          if (!port_enable) begin
+            state <= IDLE;
+          end else if ((write_response != RESPONSE_OKAY) | write_is_load) begin
             bvalid_q <= 1'b1;
             bresp <= write_response;
             load_start <= write_response == RESPONSE_OKAY;
@@ -208,7 +210,9 @@ module nne_axil
         end
         READ: begin
           arready_q <= 1'b0;
-          if (read_request) begin
+          if (!port_enable) begin
+            state <= IDLE;
+          end else if (read_request) begin
             request <= 1'b1;
             state <= RWAIT;
           end else begin
@@ -296,7 +300,7 @@ module nne_axil
     if (cfg_reset) begin
       rdata <= 32'd0;
     end else if (state == READ) begin
-      if (!read_request) begin
+      if (port_enable & !read_request) begin
         rdata <= read_value;
       end
     end else if (state == RWAIT) begin

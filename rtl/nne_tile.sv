@@ -35,11 +35,10 @@ module nne_tile #(
   localparam int THRESHOLDS = 3;
   localparam int SUM_BITS = 18;
   // The compressors leave some carry-save bits fixed for every input, and those take no register.
-  // The hidden carry row is 0 below bit 4 and the hidden sum row's top bit is 1. The output carry
-  // row is 0 below bit 2 and above bit 14.
+  // The hidden tree is the same for every HIDDEN: its carry row is 0 below bit 4 and its sum row's
+  // top bit is 1. The output tree has 3*HIDDEN+1 rows, and output_carry_support finds the bits of
+  // its carry row that can be 1: bits 1 to 12, 1 to 13 and 2 to 14 for HIDDEN 2, 3 and 4.
   localparam int HIDDEN_CARRY_LOW = 4;
-  localparam int OUTPUT_CARRY_LOW = 2;
-  localparam int OUTPUT_CARRY_HIGH = 14;
 
   localparam int OUTPUT_WEIGHT_WORD = 4;
   localparam int PARTIAL_WORD = 8;
@@ -180,6 +179,63 @@ module nne_tile #(
     end
     return level[2*SUM_BITS-1:0];
   endfunction
+
+  // Bits of the output carry row that can be 1. The walk is compress's, on the bits that can be 1
+  // in the output rows: seven in each product row as output_product places them, and the whole
+  // bias row. A sum bit can be 1 where an input bit can, and a carry bit only where two can, since
+  // the majority is monotone.
+  function automatic row_t output_carry_support();
+    logic [ROW_SET_BITS-1:0] level;
+    row_t first_row;
+    row_t second_row;
+    row_t third_row;
+    int remaining;
+    int next;
+    level = '0;
+    for (int j = 0; j < HIDDEN; j++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        level[SUM_BITS*(HIDDEN*digit + j) + 2*digit +: ACTIVATION_BITS + 1] = '1;
+      end
+    end
+    level[SUM_BITS*(OUTPUT_ROWS - 1) +: SUM_BITS] = '1;
+    remaining = OUTPUT_ROWS;
+    while (remaining > 2) begin
+      next = 0;
+      for (int first = 0; first + 2 < remaining; first += 3) begin
+        first_row = level[SUM_BITS*first +: SUM_BITS];
+        second_row = level[SUM_BITS*(first + 1) +: SUM_BITS];
+        third_row = level[SUM_BITS*(first + 2) +: SUM_BITS];
+        level[SUM_BITS*next +: 2*SUM_BITS] = add_carry_save(first_row, second_row, third_row);
+        level[SUM_BITS*next +: SUM_BITS] = first_row | second_row | third_row;
+        next += 2;
+      end
+      for (int left = remaining - remaining % 3; left < remaining; left++) begin
+        level[SUM_BITS*next +: SUM_BITS] = level[SUM_BITS*left +: SUM_BITS];
+        next++;
+      end
+      remaining = next;
+    end
+    return level[SUM_BITS +: SUM_BITS];
+  endfunction
+
+  function automatic int lowest_one(input row_t bits);
+    for (int position = 0; position < SUM_BITS; position++) begin
+      if (bits[position]) return position;
+    end
+    return 0;
+  endfunction
+
+  function automatic int highest_one(input row_t bits);
+    for (int position = SUM_BITS - 1; position >= 0; position--) begin
+      if (bits[position]) return position;
+    end
+    return 0;
+  endfunction
+
+  // The output carry row is registered from its lowest to its highest bit that can be 1.
+  localparam row_t OUTPUT_CARRY_SUPPORT = output_carry_support();
+  localparam int OUTPUT_CARRY_LOW = lowest_one(OUTPUT_CARRY_SUPPORT);
+  localparam int OUTPUT_CARRY_HIGH = highest_one(OUTPUT_CARRY_SUPPORT);
 
   // Kogge-Stone carries out of each bit
   function automatic row_t carries(input row_t generated, input row_t propagated);

@@ -11,11 +11,12 @@ gds = "build/nne_tile/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-# the tile at its own ports, with commits and resets together, which the top never drives
+# the tile at its own ports, with commits and resets together, which the top never drives, and
+# thresholds on the output sums at the package's HIDDEN (make bench-tile-hidden runs 2 and 3)
 [[extra_bench]]
 top = "nne_tile_tb"
 files = ["tb/nne_tile_tb.sv"]
-plusargs = ["+test=tile_random", "+test=tile_commit_reset"]
+plusargs = ["+test=tile_random", "+test=tile_commit_reset", "+test=tile_slicer_h4"]
 
 [[mode]]
 name = "func"
