@@ -58,9 +58,8 @@ set_output_delay {*}$configuration -max 1100 $axil_outputs
 set_output_delay {*}$configuration -min 0 $axil_outputs
 
 # Scan ports, timed at the core clock here so that the chains get hold repair.
-# scan_en is low in functional operation. The flow frees it again, so that the scan enable
-# tree and the clock gates' test enables are timed, and the tester's own budgets are in the
-# shift constraints.
+# scan_en is low in functional operation. It switches only in test, where the shift
+# constraints time it.
 set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]

@@ -7,8 +7,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # test_mode high makes the clock mux pass clk to the AXI4-Lite registers, so one clock runs everywhere.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input, and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches between shift and capture at the tester's pace, so it is left free here and
+# timed with the tester's budget below.
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -11,7 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift is off in functional mode, and this also opens the clock gates' test enable.
+# scan_en is low in functional operation. It switches only in test, where the shift
+# constraints time it.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -11,8 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift, every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches between shift and capture at the tester's pace, so it is left free here and
+# timed with the tester's budget below.
 
 # Drivers and loads
 set inputs [all_inputs -no_clocks]

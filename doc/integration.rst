@@ -254,16 +254,18 @@ ports                           mode     clock       input      output
 ``s_axis_smp_*``                func     ``clk``     400 ps
 ``m_axis_dec_*``                func     ``clk``                500 ps
 ``s_axil_*``                    func     ``cfg_clk`` 1.1 ns     1.1 ns
-``scan_en``, ``scan_in[*]``,    func     ``clk``     200 ps     200 ps
-``scan_out[*]``
-every other port                shift    ``clk``     2.0 ns     2.0 ns
+``scan_in[*]``, ``scan_out[*]`` func     ``clk``     200 ps     200 ps
+every port                      shift    ``clk``     2.0 ns     2.0 ns
 =============================== ======== =========== ========== ==========
 
 All minimum delays are 0 ps. The resets are asynchronous, so they have no budget against a
 clock. Instead each must reach both flops of its synchronizer within 500 ps of its pin, in
 both modes, and their release is not checked for hold. In functional mode ``scan_en`` and
-``test_mode`` are held low, and the scan ports are timed on ``clk`` only so that the chains get
-hold repair. The constraints are ``constraints/lualaba_nne.func.sdc`` and
+``test_mode`` are held low, and the scan inputs and outputs are timed on ``clk`` only so that
+the chains get hold repair. The functional constraints give ``scan_en`` 200 ps as well, but
+hold it low, so only shift times it. In shift ``test_mode`` is held high and ``scan_en`` is
+free, and its paths to every scan flop and every clock gate's test enable are timed there with
+the 2.0 ns budget, at both corners. The constraints are ``constraints/lualaba_nne.func.sdc`` and
 ``constraints/lualaba_nne.shift.sdc``.
 
 Scan
@@ -284,7 +286,9 @@ all 18                                        26,444
 The six synchronizer flops are left out of the chains. In shift ``scan_en`` and ``test_mode``
 are both high and ``clk`` runs at 200 MHz. ``scan_en`` selects every flop's scan input and is
 also the test enable of every clock gate, so all gates are open. ``test_mode`` puts ``clk`` on
-the AXI4-Lite registers. The scan flops have only an inverted output, so every link inverts,
+the AXI4-Lite registers. Between shifts the tester may lower ``scan_en`` for a capture cycle,
+which is why shift times it as a free input. The Liberty views carry setup and hold arcs on
+``scan_en`` for this. The scan flops have only an inverted output, so every link inverts,
 and a chain's output is its input after L shifts, inverted when L is odd. So the tile chains
 invert and the top's two do not. ``make scan-shift`` shifts a pattern through every chain on
 the final netlists and finds these lengths.

@@ -22,7 +22,8 @@ setup_value = $(shell echo 'source $(SETUP); puts [$(1)]' | tclsh)
 platform_value = $(shell echo 'source flow/common/platform.tcl; puts [$(1)]' | tclsh)
 RTL_FILES := $(call setup_value,set rtl_files)
 MACRO_VIEWS := $(call setup_value,concat $$macro_lefs [join [lmap view $$macro_libs {dict values $$view}]])
-SDC_FILES := $(call setup_value,dict values $$sdc_files)
+# The stages read only the flow's own mode, so only its constraints rerun them.
+SDC_FILES := $(call setup_value,dict get $$sdc_files $$flow_mode)
 
 COMMON := flow/common/platform.tcl $(SETUP)
 SESSION := $(COMMON) flow/common/session.tcl $(MACRO_VIEWS)

@@ -170,7 +170,8 @@ source flow/common/platform.tcl
 suppress_msg 1212
 
 # The kit gives the clock gate's CLK to GCLK arc a condition on ENA and SE, and OpenSTA then drops the
-# arc wherever either is held at 1 (scan_en in shift), which leaves the gated registers untimed.
+# arc wherever either is held at 1 (test_mode on the clock mux in shift), which leaves the gated
+# registers untimed.
 # A run-time copy of each sequential library goes without it.
 set liberty_dir [file join $env(FLAT_WORK) liberty]
 file mkdir $liberty_dir
@@ -259,9 +260,6 @@ close $channel
 
 set ::clock_tree_built [expr {!$env(FLAT_IDEAL)}]
 read_sdc $constraints_copy
-# The functional constraints leave scan_en free so that the flow repairs hold on the chains. In
-# functional operation it is low, as sign-off holds it, and the tiles' views have it at 0 too.
-if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 sta::redirect_string_begin

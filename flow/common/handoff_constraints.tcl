@@ -4,8 +4,9 @@ set mode $::env(HANDOFF_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
 
 # The kit gives the clock gate's CLK to GCLK arc a condition on ENA and SE, and the timer drops
-# the arc wherever scan_en is held at 1, as in shift. Sign-off reads the libraries without it, so
-# the registers behind the gates count towards the mean clock arrival, and here too.
+# the arc wherever either is held at 1, as test_mode holds the clock mux in shift. Sign-off reads
+# the libraries without it, so the registers behind the gates count towards the mean clock
+# arrival, and here too.
 source [file join $kit_dir liberty_suppressions.tcl]
 define_corners $corner_slow
 foreach lib [liberty_files $corner_slow] {

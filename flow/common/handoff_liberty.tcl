@@ -13,7 +13,8 @@ proc set_driving_cell {args} {
   if {[llength $ports]} { set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports }
 }
 # The flow's reading, as for the views that the level above was signed off with: the scan
-# ports are free of case analysis, so the model keeps the arcs of the chains.
+# ports are free of case analysis, so the model keeps the arcs of the chains and of scan_en,
+# which the level above times in shift.
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

@@ -46,19 +46,20 @@ proc save_stage {name} {
   write_db $build_dir/$name
 }
 
-# The flow times scan shift paths at the functional period, so the scan ports are free of
-# case analysis. Every mode holds them steady, so their own port paths are left untimed.
+# The flow times scan shift paths at the functional period, so scan_en is free of case analysis
+# here. Sign-off times scan_en in shift, where it switches between shift and capture at the
+# 5 ns period with the shift constraints' input budget. The flow has only the functional clock,
+# so it gives scan_en that budget and five cycles for setup, with hold on the launch edge.
 proc read_constraints {{mode ""}} {
-  global sdc_files flow_mode scan_ports
+  global sdc_files flow_mode scan_enable scan_enable_budget
   if {$mode eq ""} { set mode $flow_mode }
   read_sdc [dict get $sdc_files $mode]
   if {$mode ne $flow_mode} return
-  foreach name $scan_ports {
-    set port [get_ports -quiet $name]
-    if {$port eq ""} continue
-    unset_case_analysis $port
-    set_false_path -from $port
-  }
+  set port [get_ports $scan_enable]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival clk] -max $scan_enable_budget $port
+  set_multicycle_path -setup 5 -from $port
+  set_multicycle_path -hold 4 -from $port
 }
 
 proc set_parasitic_models {} {

@@ -30,5 +30,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The flow times the scan inputs from func's mean arrival and shift from its own, where
-# sign-off read hold 0.8 ps short at FF from scan_in[16].
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]
+# sign-off read hold 0.8 ps short at FF from scan_in[16]. scan_en is timed in shift alone.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*] scan_en}]

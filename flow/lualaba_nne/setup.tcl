@@ -29,8 +29,8 @@ set synth_delay_ps 700
 # Constraints
 set sdc_files {func constraints/lualaba_nne.func.sdc shift constraints/lualaba_nne.shift.sdc}
 set flow_mode func
-# test_mode stays at 0 in the flow, since it selects the clock of the AXI4-Lite side.
-set scan_ports {scan_en}
+# scan_en's input budget in shift, which the flow times over five functional cycles
+set scan_enable_budget 2000
 
 # Floorplan
 set core_margin 2.16

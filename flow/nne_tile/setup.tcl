@@ -14,7 +14,8 @@ set synth_flavors {LVT RVT}
 # Constraints
 set sdc_files {func constraints/nne_tile.func.sdc shift constraints/nne_tile.shift.sdc}
 set flow_mode func
-set scan_ports {scan_en test_mode}
+# scan_en's input budget in shift, which the flow times over five functional cycles
+set scan_enable_budget 3000
 
 # Floorplan
 set signal_layers {M2 M6}
