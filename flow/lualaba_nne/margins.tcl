@@ -32,3 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The flow times the scan inputs from func's mean arrival and shift from its own, where
 # sign-off read hold 0.8 ps short at FF from scan_in[16]. scan_en is timed in shift alone.
 set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*] scan_en}]
+
+# scan_en's shift budget is counted over five cycles of clk, but the AXI4-Lite registers take
+# cfg_clk in func, at twice the period. For them it is counted over two cfg_clk cycles, with hold
+# on the launch edge. scan_en is low in functional operation, so this holds only in the flow.
+set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks cfg_clk]
