@@ -39,6 +39,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each taken through nne_reset_sync"
 
+# shift leaves scan_en free, so the same synchronizers are searched there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "both resets are asynchronous inputs, each taken through nne_reset_sync, in shift as in func"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
