@@ -1,6 +1,44 @@
 Lualaba-NNE release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of commit 6c3faeb. It mends three faults of release 1.2 in one new
+layout of both levels, with no ECO. A tile built with ``HIDDEN`` = 2 or 3 now slices its output
+sums at the right level, since the bits of the output carry row that it registers come from the
+tree that makes them. At ``HIDDEN`` = 4, the size that is built, the synthesized netlist is the
+same as release 1.2's. The AXI4-Lite slave no longer acts on an address and data that no
+handshake carried when ``cfg_rst_n`` falls just before its WRITE or READ edge. And ``scan_en``
+is now timed, in shift, with the tester's 2.0 ns, at both levels and at both corners, and the
+Liberty views carry its setup and hold arcs.
+
+To rebuild it, check out commit 6c3faeb, link ``build/`` to an empty folder and run::
+
+    make signoff SIGNOFF_THREADS=8
+
+The tile's and the top's sign-off runs, our own checks and the read-back of this release were
+run as separate commands on its databases, the steps that ``make signoff`` runs, and one
+``make signoff`` from a clean checkout has not been run for it (runs/release_1_3.rst).
+
+=============================== ============================ ============================
+figure                          release 1.2                  release 1.3
+=============================== ============================ ============================
+tile setup at SS, hold at FF    +13.8 ps, +4.0 ps            +11.7 ps, +2.2 ps
+top setup at SS                 +29.8 ps                     +15.9 ps
+top hold                        +7.6 ps at FF                +1.8 ps at SS, +11.0 ps at FF
+``scan_en`` in shift            not timed                    setup +1,009 ps tile,
+                                                             +1,397 ps top, hold +17.3 ps
+                                                             tile, +32.1 ps top
+routed tile utilization         57.5%                        57.5%
+top hold cells                  1,371                        1,237
+=============================== ============================ ============================
+
+For an integrator the outline, pins and bump map are those of release 1.2. The top's shift
+constraints leave ``scan_en`` free, and both levels' Liberty views have setup and hold arcs on
+it. An AXI4-Lite master that is reset with ``cfg_rst_n`` may now let its address and data go as
+soon as the reset is asserted.
+
 Release 1.2
 -----------
 
