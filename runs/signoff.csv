@@ -11,7 +11,7 @@ lualaba_nne,exceptions,7
 lualaba_nne,hold_slack_ns,0.001781
 lualaba_nne,max_delays_ns,0.5
 lualaba_nne,period_ns,1
-lualaba_nne,power_mw,93.5841
+lualaba_nne,power_mw,93.584
 lualaba_nne,setup_slack_ns,0.015878
 lualaba_nne,synth_cells,5202
 lualaba_nne,timed_endpoints,9011
