@@ -11,10 +11,11 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Release 1.3 is the layout of commit COMMIT, made by a new flow run of both levels with no ECO
+Release 1.3 is the layout of commit 6c3faeb, made by a new flow run of both levels with no ECO
 (runs/release_1_3.rst). Both levels end **SIGNOFF PASS**, and flat timing at SS and FF in
-both modes, scan shift through all 18 chains, the three power figures, our targets check and
-the hand-off read-back of all views pass on the same databases. The tile's and the top's
+both modes, scan shift through all 18 chains and our targets check pass on the same
+databases. The three power figures and the hand-off read-back were still running at this
+commit, so their results are open here. The tile's and the top's
 sign-off runs, our checks and the read-back were run as separate commands, the same ones
 that `make signoff` runs, and one `make signoff` from a clean checkout was not run for this
 release. signoff/pending is empty. The table under Targets and results is of that build.
@@ -36,6 +37,8 @@ removes as constant, and at 99d3a77 for the two RTL faults above.
 
 Open:
 
+* `make power-targets` and `make handoff-check` have no result on release 1.3's databases in
+  this commit. The power row of the table is release 1.2's.
 * The routed tile's utilization of 57.5% leaves 37 um2 of cells to the band's lower edge and
   43 um2 to its upper one, while the hold buffers moved the cell area by up to 26 um2 between
   neighbouring outlines. A change to the tile's flow or RTL has to be checked against the band
