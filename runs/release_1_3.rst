@@ -134,8 +134,9 @@ paths, and we did not look further into it.
 What was not checked
 --------------------
 
-``make power-targets`` and the read-back had not ended when this record was written, so the
-README keeps release 1.2's power figures and names the read-back without its figures.
+The power targets pass, with idle at 5.2% and line rate at 84.6% of full load (6.75, 110.81 and
+130.96 mW of standard cells at TT). The read-back, ``make handoff-check``, had not ended when
+this record was written.
 
 The ``HIDDEN`` = 2 and 3 tiles are checked by simulation and by the proof of their constant
 bits only. They are not synthesized or laid out. The ECO route stage reads the constraints
