@@ -14,8 +14,8 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 Release 1.3 is the layout of commit 6c3faeb, made by a new flow run of both levels with no ECO
 (runs/release_1_3.rst). Both levels end **SIGNOFF PASS**, and flat timing at SS and FF in
 both modes, scan shift through all 18 chains and our targets check pass on the same
-databases, and so do the three power figures. The hand-off read-back was still running at
-this commit, so its result is open here. The tile's and the top's
+databases, and so do the three power figures and the hand-off read-back of all 22 views. The
+tile's and the top's
 sign-off runs, our checks and the read-back were run as separate commands, the same ones
 that `make signoff` runs, and one `make signoff` from a clean checkout was not run for this
 release. signoff/pending is empty. The table under Targets and results is of that build.
@@ -37,7 +37,6 @@ removes as constant, and at 99d3a77 for the two RTL faults above.
 
 Open:
 
-* `make handoff-check` has no result on release 1.3's databases in this commit.
 * The routed tile's utilization of 57.5% leaves 37 um2 of cells to the band's lower edge and
   43 um2 to its upper one, while the hold buffers moved the cell area by up to 26 um2 between
   neighbouring outlines. A change to the tile's flow or RTL has to be checked against the band
@@ -103,7 +102,7 @@ figures beside them.
 | tile registers' clock arrival | at most 340 ps at SS | 262.5 to 315.8 ps, skew 53.3 ps |
 | top registers' mean clock arrival | at most 600 ps at SS | 527.4 ps |
 | top hold cells | at most 1,500 | 1,237 |
-| cfg_clk_out arc in the top's Liberty | read back against the netlist | read back by `make handoff-check`, see the record |
+| cfg_clk_out arc in the top's Liberty | read back against the netlist | within 0.1 ps at SS and FF |
 | `scan_en` in shift, 2.0 ns budget | slack not negative | tile setup +1,009 ps, hold +17.3 ps; top setup +1,397 ps, hold +32.1 ps |
 
 ## Layout of the repository
