@@ -131,7 +131,7 @@ Nothing is fetched at build time.
 
 The test command is `bash .ci/run`. It regenerates the test cases and compares them with
 the committed ones, runs the sign-off tool's lock, design and bench checks at both levels,
-the mutants, coverage (from RTL freeze on), and the four-state run with its self-test.
+the tile's bench at `HIDDEN` 2, 3 and 4 (`make bench-tile-hidden`), the mutants, coverage (from RTL freeze on), and the four-state run with its self-test.
 Beside these it runs the tile flow through global placement with its constraint checks,
 the early sign-off of both levels, the placement of both levels and the floorplan check
 with its self-test, and it ends with a line of passed and failed steps.
