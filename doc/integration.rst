@@ -9,9 +9,9 @@ pins, the keep-out, the supplies, clocks, resets, port budgets, scan, the views 
 limits. The function and registers are in the Lualaba-NNE specification and the interface
 specification.
 
-Every figure below is of release 1.2, the tile whose outline is derived again from release
-1.1's routed tile and the top built on it, which both sign off (runs/release_1_2.rst, built
-from commit 6ffc13e). The limits that are still open are listed at the end.
+Every figure below is of release 1.3, built from commit 6c3faeb, in which both levels sign
+off (runs/release_1_3.rst). Its outline, pins and bump map are those of release 1.2. The limits
+that are still open are listed at the end.
 
 Outline
 -------
@@ -38,8 +38,8 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (south edge), at the die boundary. The
 supply pins are the M9 straps described under supplies. The positions below are those of the
-final top of release 1.2, placed by the same script as in release 1.0 on the new die. The west and east pins are spread evenly over their span,
-and the LEF of the final database is the reference.
+final top, placed by the same script since release 1.0. The west and east pins are spread
+evenly over their span, and the LEF of the final database is the reference.
 
 ======= ====================================== ===== ======= ===================================
 edge    ports                                  layer pins    place
@@ -140,8 +140,8 @@ add, the budget is split between them as follows.
 =========== ========= ====================================== =========================
 level       share     feed                                   result
 =========== ========= ====================================== =========================
-tile        1.0%      its M6 supply pins                     0.28% on VDD, 0.34% on VSS
-top         2.0%      the bump points on M9                  1.30% on VDD, 1.44% on VSS
+tile        1.0%      its M6 supply pins                     0.26% on VDD, 0.32% on VSS
+top         2.0%      the bump points on M9                  1.20% on VDD, 1.44% on VSS
 =========== ========= ====================================== =========================
 
 The analysis takes the typical corner, with the power of the sign-off workload and 4 mW for
@@ -152,18 +152,18 @@ Power
 -----
 
 The power figures come from bench runs on the final netlists with their parasitics, at the
-typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_2.rst).
+typical corner (TT, 0.7 V, 25 C) that sign-off's power check takes (runs/release_1_3.rst).
 Idle is a loaded profile with no valid words, line rate has 83% valid words and full load a
 valid word every cycle. Each SRAM is taken as 4 mW, since its model is abstract.
 
 =========================== ========= ============ ============ ========== ==========
 part                        idle mW   line rate mW full load mW idle/full  line/full
 =========================== ========= ============ ============ ========== ==========
-tile, mean of eight         0.672     12.782       15.139       4.4%       84.4%
-top's own logic             1.585     8.939        10.235       15.5%      87.3%
+tile, mean of eight         0.654     12.761       15.121       4.3%       84.4%
+top's own logic             1.519     8.727        10.012       15.2%      87.2%
 SRAMs, 2 at 4.0 mW          8.000     8.000        8.000
-standard cells, block       6.955     111.186      131.333      5.3%       84.7%
-whole block                 14.955    119.186      139.333      10.7%      85.5%
+standard cells, block       6.745     110.806      130.962      5.2%       84.6%
+whole block                 14.745    118.806      138.962      10.6%      85.5%
 =========================== ========= ============ ============ ========== ==========
 
 The specification bounds the standard cells' idle power at 15% of full load and line rate at
@@ -175,9 +175,9 @@ inverters and clock gates with the nets they drive), is the following part of th
 =========================== ========= ============ ============ ========== ========== ==========
 clock network               idle mW   line rate mW full load mW idle share line share full share
 =========================== ========= ============ ============ ========== ========== ==========
-tile, mean of eight         0.423     2.308        2.583        63.0%      18.1%      17.1%
-top's own logic             1.142     2.439        2.699        72.0%      27.3%      26.4%
-standard cells, block       4.571     20.947       23.403       65.7%      18.8%      17.8%
+tile, mean of eight         0.405     2.280        2.553        61.9%      17.9%      16.9%
+top's own logic             1.034     2.305        2.559        68.1%      26.4%      25.6%
+standard cells, block       4.305     20.585       23.021       63.8%      18.6%      17.6%
 =========================== ========= ============ ============ ========== ========== ==========
 
 Clocks
@@ -196,8 +196,8 @@ first half of every second ``clk`` cycle and rises with every other rising edge 
 ``cfg_clk_out`` leaves that gate's output on the south edge, and the AXI4-Lite master must
 clock its side of the interface with it, or with a clock of the same phase. The top's Liberty views give
 it a combinational arc from ``clk``, rising with ``clk``'s rise and falling with its fall, with
-delay and edge tables over the output load. At 4 fF it reads 463.6 ps for the rise and 539.6
-ps for the fall at SS, and 278.0 and 289.4 ps at FF, within 0.2 ps of the netlist, SPEF and
+delay and edge tables over the output load. At 4 fF it reads 459.9 ps for the rise and 535.4
+ps for the fall at SS, and 274.3 and 285.3 ps at FF, within 0.1 ps of the netlist, SPEF and
 SDC. The division by two is the integrator's to declare, as a generated clock on the pin. The AXI4-Lite
 budgets are counted against ``cfg_clk``. Both domains share one clock tree, so no synchronizer
 sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`` itself, so
@@ -205,7 +205,7 @@ sits between them. In scan shift ``test_mode`` is high and the mux passes ``clk`
 the divider is held and ``cfg_clk_out`` stays low.
 
 The clock is taken as driven by an x8 buffer of the module's clock distribution
-(``BUFx8_ASAP7_75t_L``). The top's registers are some 532 ps behind the ``clk`` pin at SS. The
+(``BUFx8_ASAP7_75t_L``). The top's registers are some 527 ps behind the ``clk`` pin at SS. The
 port budgets count from the mean clock arrival at the registers that the ports feed or are fed
 by, and the Liberty views, written with the tree in place, carry that latency in their arcs.
 Timing uses 30 ps setup and 10 ps hold uncertainty and 5% derate on cells and nets, with 10% on
@@ -337,7 +337,7 @@ to what the block's own timing sees. The views carry none of the tile's 5% derat
 paths into the tiles, each sized to the largest gap that we measured between the views and
 flat timing. On release 1.2 those gaps are up to 32.2 ps of hold out of the tiles and 18.8 ps
 into them at FF, and 29.5 ps of setup into them at SS, and each allowance is still needed
-(runs/view_gap_3.rst).
+(runs/view_gap_3.rst). The gaps were not measured again on release 1.3.
 
 Known limits
 ------------
@@ -345,15 +345,17 @@ Known limits
 * Timing on the tile views reads setup into the tiles kinder than flat timing, since the
   views' setup checks carry none of the tile's derates. On release 1.0 a database that sign-off
   passed at +16.2 ps read -2.0 ps flat. Every top stage keeps a 30 ps allowance for it, and on
-  release 1.2 flat timing meets with +13.8 ps at SS, on a path inside the tiles, and +7.6 ps
-  of hold at FF (runs/release_1_2.rst).
+  release 1.3 flat timing meets with +11.7 ps at SS, on a path inside the tiles, and with
+  +1.8 ps of hold at SS and +2.2 ps at FF (runs/release_1_3.rst).
 * The ``cfg_clk_out`` arc of the top's Liberty views depends only on the load. The netlist's
   figure also moves with the edge at ``clk``, by about 6 ps at SS between an undriven pin and
   the x8 driver of the constraints, which the arc cannot carry, as no other ``clk`` arc of the
   views does.
-* At the release bars three mutants survive that no port of the block shows, two in the tile
-  (the ``!reset`` term of ``operand_token``, which the tile's own bench catches) and one at the
-  top (``output_valid`` of tile 6 stuck at 1, masked by the AND of all eight tiles). The model's tile departs from the specification in three cases that
+* At the release bars four control mutants survive that no port of the block shows. Three are
+  in the tile, two on the ``!reset`` term of ``operand_token``, which the tile's second bench
+  catches but a release does not count, and one on the ``!reset`` term of
+  ``hidden_valid_copy``. One is at the top (``output_valid`` of tile 6 stuck at 1, masked by the
+  AND of all eight tiles). The model's tile departs from the specification in three cases that
   the top never produces (runs/verification.rst).
 * ``fakeram_256x64`` is an abstract, typical-only model. Its timing at SS and FF is the typical
   figure with twice the derate, and its power is taken as 4 mW, so every SRAM figure here is an

@@ -13,13 +13,16 @@ handshake carried when ``cfg_rst_n`` falls just before its WRITE or READ edge. A
 is now timed, in shift, with the tester's 2.0 ns, at both levels and at both corners, and the
 Liberty views carry its setup and hold arcs.
 
-To rebuild it, check out commit 6c3faeb, link ``build/`` to an empty folder and run::
+To rebuild it, check out commit 18edae8, which also holds the release's views and sign-off
+figures, link ``build/`` to an empty folder and run::
 
     make signoff SIGNOFF_THREADS=8
 
-The tile's and the top's sign-off runs, our own checks and the read-back of this release were
-run as separate commands on its databases, the steps that ``make signoff`` runs, and one
-``make signoff`` from a clean checkout has not been run for it (runs/release_1_3.rst).
+One ``make signoff`` built it from a clean checkout of commit 18edae8, whose flow and RTL
+inputs are those of 6c3faeb, in an empty build folder, and every step passed. Every database
+of both levels was the same, byte for byte, as in the separate runs that first made the
+release, and both levels also pass with ``--release`` on that build (runs/release_1_3.rst).
+Release 1.3 is signed off in full.
 
 =============================== ============================ ============================
 figure                          release 1.2                  release 1.3

@@ -70,10 +70,9 @@ The tile ran from synthesis to its views in one ``make -f flow/Makefile BLOCK=nn
 views`` on eight threads, and the top likewise to GDS, then again from its swap stage after the
 fix above. The hand-off views, the sign-off runs with ``--record``, our own checks and the
 read-back ran as separate commands, the ones that ``make signoff`` runs, and the views went
-under ``views/`` before each level's sign-off so that ``rebuilt`` compares them. We did not run
-``make signoff`` as one command, nor from a clean checkout, for this release. CI passed 16 of
-16 steps on b67d609 in a clean clone with an empty HOME. The later commit changes the swap
-stage and the sign-off configuration, which CI reads only through its validation.
+under ``views/`` before each level's sign-off so that ``rebuilt`` compares them. The section
+on the build from a clean checkout, at the end of this record, repeats all of it as one
+command.
 
 Sign-off
 --------
@@ -143,3 +142,75 @@ bits only. They are not synthesized or laid out. The ECO route stage reads the c
 without the top's margins, so its log reports the cfg_clk registers' wrong hold allowance as
 a worst hold slack of -3824.8 ps. It repairs hold between ``clk`` registers only, so the figure
 changed nothing, and sign-off reads those paths with their true edges.
+
+Build from a clean checkout
+---------------------------
+
+We cloned the repository at commit 18edae8, whose flow and RTL inputs are those of 6c3faeb,
+linked ``build/`` to an empty folder and ran ``make signoff SIGNOFF_THREADS=8`` with an empty
+HOME. It ended with ``signoff: every step passed`` after 4 hours 12 minutes. CI ran beside it
+for its first 18 minutes, and the release-bar runs below from 04:08 to 04:44 (tile) and 04:52
+to 05:45 (top), so some steps took longer than on an idle machine.
+
+=============================================== ============== ==========
+step                                            machine clock  minutes
+=============================================== ============== ==========
+tile flow to its final database, views          01:57 to 02:54 57
+tile hand-off views                             02:54 to 02:56 2
+tile sign-off, beside the top's flow            02:56 to 03:11 15
+top flow to GDS (ECO route 67 minutes)          02:56 to 04:47 111
+top hand-off views                              04:47 to 04:52 5
+top sign-off (DRC 44 minutes)                   04:52 to 05:37 45
+our own checks, side by side                    05:37 to 06:04 27
+hand-off read-back                              06:04 to 06:09 5
+=============================================== ============== ==========
+
+Every database of both levels, from the floorplan to ``6_final.odb``, is byte for byte the one
+of the separate runs above. The GDS files differ only in their time stamps (a KLayout
+comparison of both levels finds them identical), and the SPEF files in their ``*DATE`` line.
+The Liberty, LEF, SDC and netlist views equal those under ``views/``. The sign-off runs had no
+``--record`` this time, so ``record`` compared their figures with runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nne_tile: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 2668 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lualaba_nne: 31 passed; not applicable: frozen, antenna, faults
+    CHECK flat timing: all sessions pass
+    CHECK scan shift: all chains pass
+    CHECK targets: all pass
+    CHECK power targets: all pass
+    CHECK hand-off read-back: 22 of 22 views pass
+    signoff: every step passed
+
+The logs of our own checks equal those of the separate runs line for line, so every figure
+above stands for this build too.
+
+The mutant draws moved a little. In the tile's run of this build the tool set control mutant 99
+aside by rule and caught 20 of 20 (90% by the tile's own bench), where the separate run left it
+a survivor at 19 of 20. The top's draw caught 30 of 30 and 19 of 20, with survivor 99 as
+before.
+
+Release bars
+~~~~~~~~~~~~
+
+``make signoff`` passes no ``--release`` by default, so we ran both levels' sign-off again with
+``--release`` on the same build, each into a folder of its own (``signoff_release``), the tile
+on eight threads and the top on six::
+
+    signoff run signoff/nne_tile.toml -j 8 --release --out build/nne_tile/signoff_release
+    signoff run signoff/lualaba_nne.toml -j 6 --release --out build/lualaba_nne/signoff_release
+
+=========== ===================== ============================================================
+level       verdict               mutants at the release bars
+=========== ===================== ============================================================
+tile        SIGNOFF PASS, 28      100% of 30, 85% of 20 (bar 70%), survivors 90, 96 and 99
+top         SIGNOFF PASS, 31      100% of 30, 95% of 20 (bar 70%), survivor 99
+=========== ===================== ============================================================
+
+At the release bars the tile's second bench does not count, so mutants 90 and 96 survive there
+as runs/verification.rst explains. No fault is listed in either configuration, so the
+release-only fault runs had nothing to do.
+
+CI passed 16 of 16 steps on 18edae8 in a clean clone with an empty HOME, in 18 minutes.

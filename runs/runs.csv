@@ -57,3 +57,5 @@ release_1_2_6ffc13e,lualaba_nne,final,0.030,0.000,0.008,0,0,1437.2,9932,6ffc13e
 release_1_3_first,lualaba_nne,final,0.016,0.000,0.002,0,0,1428.6,9872,b67d609
 release_1_3,nne_tile,final,0.012,0.000,0.002,0,0,4531.2,30616,6c3faeb
 release_1_3,lualaba_nne,final,0.016,0.000,0.002,0,0,1428.6,9872,6c3faeb
+release_1_3_build,nne_tile,final,0.012,0.000,0.002,0,0,4531.2,30616,18edae8
+release_1_3_build,lualaba_nne,final,0.016,0.000,0.002,0,0,1428.6,9872,18edae8

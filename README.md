@@ -14,11 +14,11 @@ ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 Release 1.3 is the layout of commit 6c3faeb, made by a new flow run of both levels with no ECO
 (runs/release_1_3.rst). Both levels end **SIGNOFF PASS**, and flat timing at SS and FF in
 both modes, scan shift through all 18 chains and our targets check pass on the same
-databases, and so do the three power figures and the hand-off read-back of all 22 views. The
-tile's and the top's
-sign-off runs, our checks and the read-back were run as separate commands, the same ones
-that `make signoff` runs, and one `make signoff` from a clean checkout was not run for this
-release. signoff/pending is empty. The table under Targets and results is of that build.
+databases, and so do the three power figures and the hand-off read-back of all 22 views.
+One `make signoff SIGNOFF_THREADS=8` from a clean checkout of commit 18edae8, whose flow and
+RTL inputs are those of 6c3faeb, then passed every step and rebuilt every database of both
+levels byte for byte. Both levels also pass with `--release` on that build. signoff/pending is
+empty. The table under Targets and results is of that build.
 
 Release 1.3 mends three faults of release 1.2. A tile built with `HIDDEN` = 2 or 3 now
 slices its output sums at the right level, while the `HIDDEN` = 4 tile that we build
@@ -48,12 +48,13 @@ Open:
   keep those places, or the drop must be analysed again.
 * The `cfg_clk_out` arc depends only on the output load, so it leaves out about 6 ps at SS
   that the netlist shows between an undriven `clk` and the constraints' x8 driver.
-* Three control mutants survive at the release bars, which count each level's own bench
+* Four control mutants survive at the release bars, which count each level's own bench
   only: tile 90 and 96 (the `!reset` term of `operand_token`), which only the tile's extra
   bench catches, tile 99 (`!reset` stuck at 1 in `hidden_valid_copy`), which nothing catches
-  in this draw, and top 99 (`output_valid` of tile 6 stuck at 1, masked by the AND of all
-  eight tiles). The model's tile departs from the specification in three cases that the top
-  never produces (runs/verification.rst).
+  in the release draw and which the run without the release bars set aside by rule, and top
+  99 (`output_valid` of tile 6 stuck at 1, masked by the AND of all eight tiles). The model's
+  tile departs from the specification in three cases that the top never produces
+  (runs/verification.rst).
 * The AXI4-Lite slave now reads `port_enable`, which `cfg_rst_n` clears asynchronously, in
   its WRITE and READ states. A fall inside the setup window of the WRITE or READ edge leaves
   that edge's outcome undecided until `cfg_reset` acts two edges later. No check covers
@@ -76,7 +77,7 @@ figures beside them.
 | throughput | 32 symbols per valid cycle | 32 |
 | latency, every decision | at most 20 cycles | 10 |
 | bench runs on the RTL and final netlists | all pass | 15 of 15 at the top, 14 of 14 at the tile, and the tile at `HIDDEN` 2, 3 and 4 |
-| mutants | 85% of 30, 70% of 20 | tile 100% and 95% (85% by its own bench alone), top 100% and 95% |
+| mutants | 85% of 30, 70% of 20 | tile 100% and 85% at the release bars (100% and 100% with its second bench), top 100% and 95% |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.1% and 97.0% |
 | tile cells | about 27,000 | 28,409 synthesized, 30,616 routed with taps |
 | top cells | about 10,000 | 5,202 synthesized, 9,872 routed |
@@ -142,8 +143,9 @@ with its self-test, and it ends with a line of passed and failed steps.
 levels from a clean checkout to GDS, builds each level's hand-off views and runs `signoff` on
 it, the tile first, then our own checks (flat timing, scan shift, the targets, the three power
 figures and the hold-buffer report), and last the views' read-back, `make handoff-check`. It
-ends with a list of the steps that failed. It takes hours, so it runs outside CI. In the build
-of runs/release_1_2.rst, on eight threads, the whole run took 1 hour 58 minutes. Release 1.1's took
+ends with a list of the steps that failed. It takes hours, so it runs outside CI. Release 1.3's
+build on eight threads took 4 hours 12 minutes beside other runs (runs/release_1_3.rst), and
+release 1.2's 1 hour 58 minutes (runs/release_1_2.rst). Release 1.1's took
 2 hours 12 minutes (runs/release_1_1.rst) and release 1.0's 3 hours 52 minutes on another
 machine (runs/release_1_0.rst).
 
